@@ -1,0 +1,399 @@
+Ujiji-RSU implementation plan
+=============================
+
+Ujiji-RSU removes row-varying wobble from 8-bit YUV 4:2:0 video ahead of the
+encoder of a four-sensor camera. It is hardened as one flat ASAP7 block,
+``rsu``, clocked at 1.0 GHz and signed off at SS, 0.63 V and 100 C, with hold
+also checked at FF. What is seen at its ports and registers is given in the
+interface manual, and every number here that verification needs stands
+there.
+
+The block fits a smooth row-varying displacement to the encoder's block
+motion vectors at 16 knots per frame of each sensor, separates jitter from
+pan with a first-order filter per knot, and resamples each output row of a
+128-sample stripe from a ring of source rows with Catmull-Rom filters.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - register file
+     - ``rsu_regs``
+     - ``cfg_clk``
+     - AXI4-Lite slave, settings, job queue of two entries, status
+   * - vector binning
+     - ``rsu_mv_bin``
+     - ``clk``
+     - input slice, one vector a cycle, sums of the two bracketing knots
+   * - knot memory
+     - ``rsu_knot_mem``
+     - ``clk``
+     - 64x256 SRAM, clearing sweep after reset, fixed-priority arbiter
+   * - knot solver
+     - ``rsu_solver``
+     - ``clk``
+     - pending flags, Thomas recurrence, sequential reciprocal, shared
+       pipelined multiplier
+   * - temporal smoother
+     - ``rsu_smoother``
+     - ``clk``
+     - leaky state per knot, clamp, select bits and set-complete flags
+   * - row interpolator
+     - ``rsu_row_interp``
+     - ``clk``
+     - job control, correction copy, offsets, phases and coefficients per row
+   * - tile buffer
+     - ``rsu_tile_buffer``
+     - ``clk``
+     - ring of 64 rows in eight 256x64 SRAMs, pair writes, window reads,
+       alignment registers
+   * - resampler
+     - ``rsu_resampler``
+     - ``clk``
+     - ``LANES + 1`` vertical and ``LANES`` horizontal filters, packing,
+       output FIFO
+   * - pass-through
+     - ``rsu_pass``
+     - ``clk``
+     - two register stages, 272 bits
+   * - wrappers
+     - ``rsu_sram_tile``, ``rsu_sram_knot``, ``rsu_clock_gate``,
+       ``rsu_reset_sync``
+     - 
+     - kit macros and cells, one module each
+
+``LANES`` is the parameter of ``rsu`` that sets the size, 4 by default and 2
+to 5 accepted. Shared field positions and widths stand in the package
+``rsu_pkg``.
+
+Clocking and resets
+-------------------
+
+``cfg_clk`` is divided from ``clk`` outside the block, and its rising edges
+coincide with every other rising edge of ``clk``. The two clocks are timed
+together as synchronous clocks, so every path between them gets one core
+period. An event passes between the domains either as a toggle, which the
+receiving side compares with its own copy, or as a level held for at least
+one ``cfg_clk`` period. A one-cycle pulse from ``clk`` could fall between two
+``cfg_clk`` edges, and a one-cycle pulse from ``cfg_clk`` is seen twice by
+``clk``, so neither is used.
+
+``rsu_reset_sync`` takes a raw reset through two flip-flops on its own
+clock, for assertion and release alike, so every reset change is launched by
+a clock edge and timed. With ``scan_mode`` at 1 the raw reset drives the
+output directly, so the reset can be controlled in test. Every other
+register uses the synchronized reset synchronously: ASAP7 has no scan
+flip-flop with an asynchronous reset.
+
+Both halves of each crossing are cleared while either synchronized reset is
+active, and the event output of every toggle pair is masked meanwhile, so a
+pair cleared on one edge and its copy on another never shows a false event.
+The clock domains see each other's synchronized reset directly, as a
+synchronous signal. The AXI4-Lite ready outputs are held at 0 while either
+reset is active, so no job is accepted into a queue that is held empty. A
+job running in the core when the register reset arrives is marked cancelled
+and its end is not counted. It keeps the geometry that it latched at its
+start.
+
+``rsu_clock_gate`` wraps ``ICGx1_ASAP7_75t_R``, with its test enable on
+``scan_en``, and ORs the domain's synchronized reset into the enable, so that
+registers behind a closed gate still see the reset. Each resampler lane, the
+solver and binning have their own gate.
+
+Unit interfaces
+---------------
+
+Internal signals use the active-high synchronized resets ``core_reset`` and
+``cfg_reset``.
+
+Knot memory ports
+~~~~~~~~~~~~~~~~~
+
+Each of the four requesters has one port, with the prefix ``smo_``,
+``sol_``, ``rit_`` or ``bin_``, in the fixed priority order of that list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - direction
+     - description
+   * - ``*_req_valid``
+     - 1
+     - to memory
+     - a request is offered; held with its fields until taken
+   * - ``*_req_ready``
+     - 1
+     - from memory
+     - the request is taken on this edge
+   * - ``*_req_write``
+     - 1
+     - to memory
+     - 1 writes the whole word, 0 reads it
+   * - ``*_req_addr``
+     - 6
+     - to memory
+     - ``sensor * 16 + knot``
+   * - ``*_req_wdata``
+     - 256
+     - to memory
+     - the word to write
+   * - ``*_rsp_valid``
+     - 1
+     - from memory
+     - read data of this port's oldest outstanding read
+   * - ``*_rsp_data``
+     - 256
+     - from memory
+     - the word read
+
+A read's data returns a fixed number of cycles after it is taken, in
+request order. ``mem_ready`` rises when the clearing sweep after a core
+reset has written all 64 words with 0, and no request is taken before.
+
+Knot word
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - while binning
+     - after the forward solve
+     - after the smoother
+   * - 31:0
+     - ``D``, unsigned 24 bits
+     - ``r``, unsigned 27 bits
+     - 0
+   * - 63:32
+     - ``O``, unsigned 24 bits
+     - ``O``
+     - 0
+   * - 95:64
+     - ``BX``, signed 28 bits
+     - ``gx``, signed 30 bits
+     - 0
+   * - 127:96
+     - ``BY``, signed 28 bits
+     - ``gy``, signed 30 bits
+     - 0
+   * - 143:128
+     - ``ex``, signed
+     - ``ex``
+     - new ``ex``
+   * - 159:144
+     - ``ey``, signed
+     - ``ey``
+     - new ``ey``
+   * - 175:160, 191:176
+     - set 0 ``cx``, ``cy``
+     - unchanged
+     - written if set 0 is not current
+   * - 207:192, 223:208
+     - set 1 ``cx``, ``cy``
+     - unchanged
+     - written if set 1 is not current
+   * - 255:224
+     - 0
+     - 0
+     - 0
+
+Signed fields are stored sign-extended to the field. The smoother writes the
+sums back as 0, so the first vector of the next frame finds zero sums and a
+knot that the frame never touches gives zero sums to the solve. The
+clearing sweep after a core reset gives every field 0.
+
+Binning, solver and smoother
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - from, to
+     - description
+   * - ``frame_end_valid``, ``frame_end_sensor``
+     - 1, 2
+     - binning, solver
+     - one-cycle pulse once the frame's last sums are written back
+   * - ``pending``
+     - 4
+     - solver, binning and registers
+     - solve pending or running, per sensor
+   * - ``knot_valid``, ``knot_ready``
+     - 1, 1
+     - solver, smoother
+     - one knot of the backward pass, from knot 15 down to 0
+   * - ``knot_sensor``, ``knot_index``
+     - 2, 4
+     - solver, smoother
+     - the knot
+   * - ``knot_dx``, ``knot_dy``
+     - 16, 16
+     - solver, smoother
+     - ``d`` of the knot, signed, in 1/256
+   * - ``knot_keep``
+     - 8
+     - solver, smoother
+     - ``keep`` as latched at the solve's start
+   * - ``knot_word``
+     - 256
+     - solver, smoother
+     - the knot word as read in the backward pass
+   * - ``smooth_done_valid``, ``smooth_done_sensor``
+     - 1, 2
+     - smoother, solver
+     - one-cycle pulse once knot 0 is written; clears ``pending``
+   * - ``flip_valid``, ``flip_sensor``
+     - 1, 2
+     - row interpolator, smoother
+     - a frame-starting job begins; one-cycle pulse
+   * - ``select``, ``complete``
+     - 4, 4
+     - smoother, row interpolator and registers
+     - select bits and set-complete flags
+
+A flip and the start of the smoother on one sensor in one cycle are taken
+flip first, so the smoother writes the set that is not current after the
+flip. The row interpolator reads ``select`` from the cycle after its flip.
+
+Register file and job control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - from, to
+     - description
+   * - ``keep``, ``lambda``
+     - 8, 16
+     - registers, solver
+     - settings
+   * - ``height``, ``knot_scale``
+     - 4x12, 4x16
+     - registers, binning and row interpolator
+     - geometry per sensor, sensor 0 in the low bits
+   * - ``job_count``, ``job_head``
+     - 2, 5
+     - registers, row interpolator
+     - queued jobs and the head entry (``frame_start``, ``plane``,
+       ``sensor`` from bit 4 down)
+   * - ``job_pop_toggle``
+     - 1
+     - row interpolator, registers
+     - toggles when the head is taken
+   * - ``job_pop_seen``
+     - 1
+     - registers, row interpolator
+     - the register side's copy; a new job is taken only while both are
+       equal
+   * - ``job_done_toggle``
+     - 1
+     - row interpolator, registers
+     - toggles when a job that is not cancelled ends
+   * - ``busy``
+     - 1
+     - row interpolator, registers
+     - a job runs
+   * - ``tile_framing``, ``mv_reserved``
+     - 1, 1
+     - tile buffer and binning, registers
+     - sticky error levels
+   * - ``error_clear``
+     - 2
+     - registers, tile buffer and binning
+     - clear levels, each held for one ``cfg_clk`` period
+
+Row interpolator and datapath
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - description
+   * - ``stripe_start``
+     - 1
+     - one-cycle pulse as a job starts
+   * - ``stripe_height``
+     - 12
+     - plane height ``Hp`` of the job, valid from ``stripe_start``
+   * - ``row_valid``, ``row_ready``
+     - 1, 1
+     - one descriptor for each output row, in order
+   * - ``row_y``
+     - 12
+     - output row
+   * - ``row_iy``, ``row_py``
+     - 6, 5
+     - vertical offset, signed, and phase
+   * - ``row_ix``, ``row_px``
+     - 6, 5
+     - horizontal offset, signed, and phase
+   * - ``row_vcoef``, ``row_hcoef``
+     - 36, 36
+     - coefficients, tap -1 in bits 8:0 up to tap 2 in bits 35:27
+   * - ``row_last``
+     - 1
+     - the last row of the job
+   * - ``stripe_done``
+     - 1
+     - one-cycle pulse as the job's last beat is taken
+
+Tile buffer and resampler
+-------------------------
+
+A source row has 192 samples, 24 words of 8 samples. Row ``r``, word ``w``
+lives in the SRAM of bank ``r mod 4`` and parity ``w mod 2``, at address
+``(r div 4 mod 16) * 12 + w div 2``, which uses 192 of each SRAM's 256
+words. Output row ``y`` reads source rows ``y + iy - 1`` to ``y + iy + 2``
+with ``|iy|`` at most 16, so 37 rows are in use and 27 are free for the
+writer to run ahead.
+
+A window read fetches one word pair from all eight SRAMs in one cycle, 4
+rows by 16 samples. The row-bank select, which lets any bank feed any window
+row so that clamped edge rows repeat, and the even and odd word merge lie
+between the SRAM outputs and the alignment registers, and that whole path is
+one cycle. The alignment registers keep the last four columns of the
+previous read beside the new sixteen (640 registers), because the vertical
+pass takes ``LANES + 1`` columns a cycle and would otherwise lose a cycle at
+the end of most windows.
+
+One output row of 128 samples takes ``128 / LANES`` cycles. It needs 131
+vertically filtered columns, three more for the horizontal taps, so the
+vertical pass has ``LANES + 1`` filters and the horizontal pass ``LANES``.
+It needs 9 window reads. Writing 24 single words per source row would give
+9 + 24 = 33 SRAM cycles against 32 at four lanes, so the write side gathers
+the even and odd word of one row and writes the pair into both SRAMs of its
+bank in one cycle. That gives 9 + 12 = 21 busy cycles per row, with slack
+at every lane count (25.6 cycles at five lanes). A read wins a conflict and
+a pending pair waits in a buffer of two pairs.
+
+At 3 and 5 lanes ``128 / LANES`` is not a whole number, and a row that ends
+in mid-cycle costs a cycle unless the lanes take the next row's coefficients
+and window in the same cycle. The RTL accepts every ``LANES`` from 2 to 5;
+3 or 5 is chosen only with that row-boundary sharing in place.
+
+The lanes advance on credits from an output FIFO deep enough for every beat
+in flight, so ``m_pix_tready`` never fans out into the datapath.
+
+SRAM wrappers
+~~~~~~~~~~~~~
+
+``rsu_sram_tile`` wraps ``fakeram_256x64`` and ``rsu_sram_knot`` wraps
+``fakeram7_64x256``. Each has the ports ``clk``, ``ce``, ``we``, ``addr``,
+``wdata`` and ``rdata``. A read (``ce`` 1, ``we`` 0) gives its word on
+``rdata`` after the next rising edge, and the word must be registered in
+that cycle: ``rdata`` is undefined after a write or an idle cycle. A write
+replaces the whole word.
