@@ -306,9 +306,9 @@ regularised least-squares fit, by the Thomas recurrence:
        r[k] = floor(2^32 / m)
        g[k] = sat(B[k] - ((f * g[k-1]) >> 16), -2^29, 2^29 - 1)   for each axis
 
-   d[15] = sat((g[15] * r[15]) >> 26, -2^15, 2^15 - 1)             for each axis
+   d[15] = sat((g[15] * r[15]) >> 18, -2^15, 2^15 - 1)             for each axis
    for k = 14..0:
-       d[k] = sat(((g[k] - ((Ob[k] * d[k+1]) >> 6)) * r[k]) >> 26, -2^15, 2^15 - 1)
+       d[k] = sat(((g[k] - ((Ob[k] * d[k+1]) >> 14)) * r[k]) >> 18, -2^15, 2^15 - 1)
 
 ``d`` is in 1/256 luma samples (``x``) or rows (``y``). The floor keeps the
 solve defined for a frame with one vector, with all weights 0 or with
@@ -476,7 +476,7 @@ Addresses are byte addresses. Bits not listed read as 0 and ignore writes.
      - 0
      - see below
 
-``height`` must be even and from 8 to 4094. Software sets ``knot_scale`` to
+``height`` must be even and from 18 to 4094. Software sets ``knot_scale`` to
 ``floor(15 * 65536 / (height - 1))``, so that knot 15 falls on the last row.
 Plane 3 is taken as plane 2.
 
