@@ -583,8 +583,12 @@ Resets
        ``m_pix_tvalid``, binning sums, pending solves, smoother states,
        select bits and set-complete flags are cleared, and the job queue
        empties. The register file keeps its settings and ``done`` count.
-       ``s_tile_tready``, ``s_mv_tready`` and the AXI4-Lite ready outputs are
-       0 while the synchronized core reset is active.
+       ``s_tile_tready`` and ``s_mv_tready`` are 0 while the synchronized
+       core reset is active. The AXI4-Lite ready outputs are 0 from the first
+       ``cfg_clk`` edge at which the register file sees the synchronized core
+       reset until the first ``cfg_clk`` edge after it ends. A request taken
+       on the edge at which they fall waits in its slice until both resets
+       have ended, so no write is lost or answered without effect.
    * - ``rst_n`` released
      - The knot memory is cleared in 64 cycles. ``s_mv_tready`` rises, and
        jobs start, only after that. A write taken before the reset and held
