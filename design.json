@@ -63,7 +63,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=stalls +seed=3",
+      "+test=sensors",
+      "+test=solves",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",
