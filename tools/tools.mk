@@ -1,0 +1,40 @@
+# synthesis, placement and routing, equivalence, simulation
+SYNTH := gatesyn
+PNR := laypnr
+EQCHECK := eqcheck
+SIM := poppy
+
+SYNTH_THREADS := 8
+PNR_THREADS := 8
+EQCHECK_WALL_S := 1800
+
+# a stage script of flow/ on the router: $(call pnr_stage,SCRIPT,LOG)
+pnr_stage = $(PNR) -threads $(PNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { tail -30 $(2); exit 1; }
+
+# synthesis into $@ from $(RTL_FILES), with stages kept for the equivalence check
+define synth_recipe
+	SETTINGS=flow/settings SYNTH_THREADS=$(SYNTH_THREADS) LANES=$(LANES) \
+	RTL_FILES="$(RTL_FILES)" SDC=constraints/func.sdc STAGES=$(OUT)/synth_stages \
+	REPORTS=$(REPORTS) NETLIST=$@ \
+	$(SYNTH) tools/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
+	grep -E 'FLOW-040|^cells|^registers|^area|worst slack' $(LOGS)/1_synth.log > $(REPORTS)/1_synth.metrics
+endef
+
+# The checker refuses links and inputs in its own folder, so it runs in the
+# real path of $(EQ_DIR) with its inputs in in/. The scan outputs leave the
+# reference and a copy of the netlist, since the RTL ties them low.
+EQ_DIR = $(OUT)/eqcheck
+define equivalence_recipe
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	cp -r $(OUT)/synth_stages $(EQ_DIR)/in/stages
+	perl -0pe 's/,(\s*)scan_out(\s*[,)])/$$2/; s/\boutput (\[15:0\] scan_out;)/wire $$1/' \
+	  $(OUT)/3_place.v > $(EQ_DIR)/in/net.v
+	$(SYNTH) ref --top rsu -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(LOGS)/eqcheck_ref.log 2>&1 \
+	  || { tail -20 $(LOGS)/eqcheck_ref.log; exit 1; }
+	sed -e 's|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|' -e 's|,\]|]|' -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
+	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > $(abspath $(LOGS))/eqcheck.log 2>&1; \
+	  status=$$?; tail -5 $(abspath $(LOGS))/eqcheck.log; exit $$status
+endef
