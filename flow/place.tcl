@@ -1,0 +1,174 @@
+foreach part {common floorplan scan place} {
+  source [file dirname [info script]]/settings/$part.tcl
+}
+read_db $::env(DB_IN)
+source [file dirname [info script]]/session.tcl
+set_wire_values
+read_sdc $::env(SDC)
+set_dont_use $pnr_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source [file dirname [info script]]/slices.tcl
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+
+# The scan_mode bypass of each reset synchronizer stays as synthesis built
+# it. Logic rebuilt across it would read the raw reset beside scan_mode in
+# one gate, where case analysis no longer cuts the raw reset from the domain.
+set bypass 0
+foreach inst [$block getInsts] {
+  if {[string match *reset_sync?* [$inst getName]] && ![[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr bypass
+  }
+}
+puts "reset bypass: $bypass cells kept"
+
+# slice and pass-through registers stand in their slots while the rest is
+# placed around them
+slice_place
+global_placement -timing_driven -density $place_density
+
+# scan: the clock port behind each flop, through clock gates and buffers
+proc clock_port {net} {
+  global clock_port_of
+  set name [$net getName]
+  if {[info exists clock_port_of($name)]} {
+    return $clock_port_of($name)
+  }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    set port [$bterm getName]
+  }
+  if {$port eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set input [$driver findITerm CLK]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm A]
+      }
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set port [clock_port [$input getNet]]
+      }
+    }
+  }
+  set clock_port_of($name) $port
+  return $port
+}
+
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {$port ni {clk cfg_clk}} {
+    error "scan: [$inst getName] is clocked from '$port'"
+  }
+  dict lappend domains $port $inst
+}
+
+# chains per clock by register count, at least one for cfg_clk
+set total [llength [concat {*}[dict values $domains]]]
+set cfg_chains [expr {max(1, round($scan_chains * [llength [dict get $domains cfg_clk]] / double($total)))}]
+set chain_count [dict create clk [expr {$scan_chains - $cfg_chains}] cfg_clk $cfg_chains]
+
+# Each chain takes a strip of its clock's flops in order of x, runs down the
+# west half of the strip and back up the east half, so that it starts and
+# ends near its ports on the north edge.
+proc by_x {a b} {
+  expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+}
+proc by_y {a b} {
+  expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+}
+set chains {}
+dict for {port flops} $domains {
+  set count [dict get $chain_count $port]
+  set flops [lsort -command by_x $flops]
+  set size [expr {double([llength $flops]) / $count}]
+  for {set strip 0} {$strip < $count} {incr strip} {
+    set members [lrange $flops [expr {round($strip * $size)}] [expr {round(($strip + 1) * $size) - 1}]]
+    set half [expr {[llength $members] / 2}]
+    set down [lsort -decreasing -command by_y [lrange $members 0 [expr {$half - 1}]]]
+    set up [lsort -command by_y [lrange $members $half end]]
+    set order [concat $down $up]
+    set centre [expr {[tcl::mathop::+ {*}[lmap inst $order { lindex [$inst getLocation] 0 }]] / double([llength $order])}]
+    lappend chains [list $centre $port $order]
+  }
+}
+
+# chain i joins scan_in[i] to scan_out[i], chains numbered from the west
+set chain_file [open $reports/scan_chains.txt w]
+set index 0
+foreach chain [lsort -real -index 0 $chains] {
+  lassign $chain centre port order
+  set in_term [$block findBTerm "scan_in\[$index\]"]
+  set out_term [$block findBTerm "scan_out\[$index\]"]
+  set net [$in_term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $in_term connect $net
+  }
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_[$inst getName]"]
+      $output connect $net
+    }
+  }
+
+  # the port's tie cell goes, and the last flop drives scan_out
+  set old [$out_term getNet]
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    $out_term disconnect
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $out_term connect $net
+
+  puts $chain_file "chain $index clock $port length [llength $order]"
+  foreach inst $order {
+    puts $chain_file "  [$inst getName]"
+  }
+  incr index
+}
+close $chain_file
+puts "scan: [llength $chains] chains, $cfg_chains on cfg_clk, $total flops"
+
+# placement again with the chain nets, then legal sites
+global_placement -incremental -timing_driven -density $place_density
+slice_release
+detailed_placement
+
+# Repair would resize or move the slot registers, which a fixed status does
+# not prevent, so they are untouchable until it ends. The clock tree builder
+# refuses untouchable flops, so they are freed again before the database is
+# written. scan_en is under case analysis and needs -case_ports.
+set slotted [slice_fix]
+set_dont_touch $slotted
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+unset_dont_touch $slotted
+check_placement
+
+estimate_parasitics -placement
+report_stage place $reports/3_place.metrics
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+  > $reports/3_place_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 > $reports/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+slice_report $reports/3_place_slices.rpt
+
+write_db $::env(DB_OUT)
+write_def $::env(DEF_OUT)
+write_verilog $::env(NETLIST_OUT)
