@@ -21,7 +21,7 @@ EQ_LIBS := $(foreach vt,R L,$(foreach group,AO_$(vt)VT_SS_nldm_211120 INVBUF_$(v
 SETTINGS := flow/settings
 STAGE_ENV = REPORTS=$(REPORTS) SDC=constraints/func.sdc
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-selftest slices eqcheck early picture clean
+.PHONY: all synth floorplan place check-floorplan check-floorplan-selftest slices congestion eqcheck early picture images clean
 all: place
 
 $(REPORTS) $(LOGS):
@@ -62,6 +62,11 @@ slices: | $(REPORTS) $(LOGS)
 		$(call pnr_stage,flow/slices.tcl,$(LOGS)/slices.log)
 	cat $(REPORTS)/slices_$(notdir $(basename $(DB))).rpt
 
+# trial global route of the placed design
+congestion: $(OUT)/3_place.odb | $(REPORTS) $(LOGS)
+	SETTINGS=$(SETTINGS) REPORTS=$(REPORTS) DB_IN=$< $(call pnr_stage,flow/congestion.tcl,$(LOGS)/3_place_congestion.log)
+	sed -n '/GRT-0096/,/GRT-9011/p' $(LOGS)/3_place_congestion.log | tee $(REPORTS)/3_place_groute.rpt
+
 # floorplan and scan targets on the placed design
 CHECK_DEF ?= $(OUT)/3_place.def
 check-floorplan: $(CHECK_DEF)
@@ -98,6 +103,11 @@ picture: $(OUT)/3_place.def
 		$(OPENROAD) -no_splash -no_init -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1 \
 		|| { tail -20 $(LOGS)/picture.log; exit 1; }
 	ls $(REPORTS)/*.png
+
+# the small pictures that doc/ and the README show
+images: picture
+	convert $(REPORTS)/3_place.png -resize 480x doc/images/rsu_placed.png
+	convert $(REPORTS)/3_place_congestion.png -resize 700x doc/images/rsu_placed_congestion.png
 
 clean:
 	rm -rf $(OUT)
