@@ -1,0 +1,37 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder, by the make
+target named, on the commit given. Times are wall-clock on 8 threads. Setup
+is at SS in ``func`` with ideal clocks before the clock tree, hold at FF.
+WNS, TNS and hold come from the flow's own timing report, which leaves
+``scan_en`` and ``scan_mode`` free. Area is the standard-cell area without
+taps; the macros add 7,174 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - trial placement, ``LANES`` 4
+     - 4274e5f
+     - placement
+     - 0 (worst +37.6)
+     - 0
+     - -10.3
+     - 0 (trial global route)
+     - not routed
+     - 50,129
+     - 7,894.5
+     - ``trial_placement.rst``
+
+``signoff.csv`` will hold the figures of the first whole sign-off run.

@@ -1,0 +1,43 @@
+#!/bin/bash
+# continuous integration: sign-off front end, flow through placement, equivalence, early sign-off, floorplan check
+set -u
+cd "$(dirname "$0")/.."
+
+export PATH=/opt/signoff/bin:$PATH
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# python test runner for the reference model
+if ! python3 -c "import pytest" 2>/dev/null; then
+  python3 -m pip install --quiet pytest
+fi
+
+mkdir -p build
+
+step model python3 -m pytest -q model
+step signoff-front signoff run signoff/rsu.toml --only lock,design,bench,mutants
+step flow make place
+step floorplan make check-floorplan
+step floorplan-selftest make check-floorplan-selftest
+step equivalence make eqcheck
+step early make early
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
