@@ -26,7 +26,7 @@ runs are named by their ``+test`` plusarg.
      - Both halves of every crossing and the job queue are cleared while
        either synchronized reset is active. Every ready is a register output
        gated by its own domain's synchronized reset.
-     - ``resets``
+     - ``core_reset``, ``cfg_reset``
    * - R2
      - A solve of sensor 0 ends between two stripes of one frame and
        overwrites the single correction field, so the second stripe uses
@@ -34,7 +34,7 @@ runs are named by their ``+test`` plusarg.
      - serious
      - Each knot word holds a current and a next set. The select bit flips
        only as a frame-starting job begins, after the smoother's last write.
-     - ``overlap``
+     - ``solves``
    * - R3
      - A second sensor's frame ends while the solver is busy, and its next
        vectors overwrite unsolved sums. A binning write-back after the solve
@@ -43,7 +43,7 @@ runs are named by their ``+test`` plusarg.
      - A pending flag per sensor, set at frame end and cleared by the
        smoother's last write, holds that sensor's vectors. Pending solves run
        in order.
-     - ``overlap``
+     - ``solves``
    * - R4
      - Clock-gate enables reset to 0 on the first edge, so gated registers
        never see the reset and leave it unknown.
@@ -57,14 +57,14 @@ runs are named by their ``+test`` plusarg.
      - A clearing sweep after reset and zeroed sums after each solve give
        untouched knots zero sums. The model's pivot floor is matched by the
        RTL.
-     - ``degenerate``
+     - ``solves``
    * - R6
      - At four lanes with a word-aligned first column, column 15 of every
        window is lost, and the row takes 33 cycles.
      - serious
      - The alignment registers keep the last four columns of the previous
        read.
-     - ``workload``, ``align``
+     - ``workload`` (word-aligned and phase-3 stripes measured)
    * - R7
      - At three or five lanes a row ends in mid-cycle and the idle lanes cost
        a cycle per row.
@@ -102,39 +102,41 @@ runs are named by their ``+test`` plusarg.
      - serious
      - A job carries its plane. Chroma row ``y`` takes the knots at luma row
        ``2y`` and halves both offsets, rounding half up.
-     - ``sensors``
+     - ``sensors``, ``workload``
    * - C2
      - With no new solve between two frame starts, the select bit flips back
        to the older set, or the job waits for a solve that never comes.
      - serious
      - A set-complete flag per sensor. A frame start flips only if it is set,
        and never waits.
-     - ``overlap``
+     - ``solves``
    * - C3
      - An asynchronously asserted reset drops a ready too late for the
        sender, and clears half of a crossing whose other half still runs.
      - serious
      - Both edges of each reset pass through the two-stage synchronizer, and
        the minimum reset pulse is two ``cfg_clk`` periods.
-     - ``resets``
+     - ``core_reset``, ``cfg_reset``
    * - C4
      - A stripe that runs through a register reset ends after software has
        queued a new job, and its end is counted for the new job.
      - serious
      - A job latches its geometry at its start, and a register reset marks it
        cancelled, so its end is not counted.
-     - ``resets``
+     - ``cfg_reset``
    * - C5
      - With only the core reset asserted, AXI4-Lite accepts a job into a
        queue that is held empty.
      - serious
      - The AXI4-Lite readies stay low while either synchronized reset is
-       active.
-     - ``resets``
+       active, the core reset as the register file sees it one ``cfg_clk``
+       edge later. A request taken on that edge waits in its slice until both
+       resets end, and writes are committed only outside both resets.
+     - ``core_reset``, ``registers``
    * - C6
      - A toggle pair cleared on two clocks differs for one core cycle and
        starts a job from an empty queue.
      - serious
      - Event outputs of every toggle pair are masked while either reset is
        active.
-     - ``resets``
+     - ``cfg_reset``

@@ -397,3 +397,80 @@ SRAM wrappers
 ``rdata`` after the next rising edge, and the word must be registered in
 that cycle: ``rdata`` is undefined after a write or an idle cycle. A write
 replaces the whole word.
+
+Vector flow control
+~~~~~~~~~~~~~~~~~~~
+
+``s_mv_tready`` is a register output, so it is decided a cycle before the
+beat it takes. While no sensor is held, binning takes one beat a cycle.
+From a ``tlast`` beat until the sensor's smoother has finished, binning
+takes a beat only after it has seen the beat's sensor at the port for one
+cycle, so no vector of a held sensor is ever taken and the stream runs at
+one beat every two cycles meanwhile. ``STATUS.pending`` shows a sensor from
+the cycle after its ``tlast`` beat is taken.
+
+Solver precision
+~~~~~~~~~~~~~~~~
+
+``g`` carries no fraction bits, so knots far from every vector of a sparse
+frame (a single vector, say) come out a few samples off the exact
+least-squares solution, while a frame with vectors near every knot tracks
+the exact solution within 1/256 sample. The model fixes the arithmetic, and
+the testbench compares bit for bit.
+
+Floorplan
+---------
+
+The outline follows from the synthesized area. At ``LANES`` 4 the cells
+take 7,542 um2 after the scan swap and the macros 7,174 um2, which fill 53%
+of a core of 204.12 by 136.08 um (27,777 um2, a ratio of 1.5). The die adds
+4.32 um on each side for the supply ring, 212.76 by 144.72 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - contents
+   * - tile buffer
+     - south-west
+     - eight SRAMs in two rows of four columns at 0, 20.72, 67.44 and
+       88.16 um from the west core edge; the west pair is turned MY (upper)
+       and R180 (lower), the east pair R0 (upper) and MX (lower), so all
+       pins face the 30 um central channel and the read pins lie 9.4 um from
+       the centre line
+   * - central channel
+     - between the column pairs
+     - pair-write registers, the 640 alignment registers in slots by window
+       row, column and bit, and the vertical filters
+   * - resampler
+     - south-east
+     - horizontal filter lanes in slices by lane and bit, stages from west to
+       east, the packer, the output FIFO and the ``m_pix_`` pins
+   * - control
+     - north band, about 49 um high
+     - register file under the north pins, binning near the ``s_mv_`` pins,
+       solver, smoother and row interpolator
+   * - knot memory
+     - north-east, turned R0
+     - pins facing west, 7 um in from the east core edge, so that the second
+       pass-through column fits beside it
+   * - pass-through
+     - west and east edges of the north band
+     - first stage in a column at the west edge, second at the east edge,
+       pins on M6 at every second track, ``pass_in[i]`` level with
+       ``pass_out[i]``
+
+Macros keep a 2 um halo with no rows. Tap cells stand in every row within
+the kit's 30 um.
+
+Power grid
+----------
+
+The standard-cell rails run on M1 and M2. M9 straps run vertically at a
+pitch of 14.4 um, which gives every tile SRAM column a VDD and a VSS strap,
+and reach the rails and the SRAMs' M4 stripes through via stacks. An M8 ring
+in the die margin ties the M9 straps together. M8 straps across the core
+would cover the rails under them from the M9 via stacks, so the ring takes
+their place. No supply shape stands on M3 to M7 other than via pads. The
+strap pitch is to be confirmed by the static IR-drop result.

@@ -31,7 +31,7 @@ fi
 mkdir -p build
 
 step model python3 -m pytest -q model
-step signoff-front signoff run signoff/rsu.toml --only lock,design,bench,mutants
+step signoff-front signoff run signoff/rsu.toml --only lock,design,bench,coverage,mutants
 step flow make place
 step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest

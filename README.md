@@ -41,15 +41,14 @@ Run records and the table of runs are in `runs/`. Every open item stands in
 
 Closed: the interface manual and the plan, the bit-exact reference model,
 the whole RTL at full size, the self-checking testbench (nine runs, 99% of
-lines and 96.7% of branches, 46 of 50 mutants caught), constraints for both
+lines and 96.9% of branches, 48 of 50 mutants caught), constraints for both
 modes, and the flow through synthesis, floorplan, power grid, scan swap and
 stitching, slice placement and placement, with the floorplan check,
 equivalence of the placed netlist and the early sign-off checks.
 
 Open: clock tree, routing, hold repair, ECO stage, GDS, the whole sign-off
 run, IR drop and the strap pitch that follows from it, the scan shift
-simulation, the SLVT count script, coverage in CI, RTL freeze and the
-hand-off views.
+simulation, the SLVT count script, RTL freeze and the hand-off views.
 
 ## Building and testing
 
@@ -58,7 +57,7 @@ The test command, which CI runs, is
     bash .ci/run
 
 It runs the reference model's tests, `signoff run signoff/rsu.toml --only
-lock,design,bench,mutants`, the flow through placement, the floorplan check
+lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check
 and its self-test on a faulty DEF, the equivalence check of the placed
 netlist and the early sign-off checks on the placed DEF. The main make
 targets are `synth`, `floorplan`, `place`, `congestion`, `check-floorplan`,
