@@ -38,3 +38,8 @@ define equivalence_recipe
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > $(abspath $(LOGS))/eqcheck.log 2>&1; \
 	  status=$$?; tail -5 $(abspath $(LOGS))/eqcheck.log; exit $$status
 endef
+
+SIM_THREADS := 4
+
+# gate-level simulation with the kit's cell models, timing off: $(call gate_sim,FILELIST,TOP,LOG)
+gate_sim = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) > $(3) 2>&1
