@@ -67,6 +67,9 @@ congestion: $(OUT)/3_place.odb | $(REPORTS) $(LOGS)
 	SETTINGS=$(SETTINGS) REPORTS=$(REPORTS) DB_IN=$< $(call pnr_stage,flow/congestion.tcl,$(LOGS)/3_place_congestion.log)
 	sed -n '/GRT-0096/,/GRT-9011/p' $(LOGS)/3_place_congestion.log | tee $(REPORTS)/3_place_groute.rpt
 
+# the project's own checks: scan shift, SLVT share, slice rule
+include scripts/checks.mk
+
 # floorplan and scan targets on the placed design
 CHECK_DEF ?= $(OUT)/3_place.def
 check-floorplan: $(CHECK_DEF)

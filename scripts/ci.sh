@@ -33,7 +33,8 @@ mkdir -p build
 step model python3 -m pytest -q model
 step signoff-front signoff run signoff/rsu.toml --only lock,design,bench,coverage,mutants
 step flow make place
-step floorplan make check-floorplan
+step own-checks make -k own-checks
+step own-checks-selftest make own-checks-selftest
 step floorplan-selftest make check-floorplan-selftest
 step equivalence make eqcheck
 step early make early

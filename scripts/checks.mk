@@ -1,0 +1,82 @@
+NETLIST ?= $(OUT)/3_place.v
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
+SHIFT_SEED ?= 1
+SHIFT_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
+SLVT_MAX_PCT := 28
+SLICE_MIN_PCT := 95
+
+.PHONY: scan-shift vt-share slice-rule own-checks scan-shift-selftest vt-share-selftest slice-rule-selftest \
+	own-checks-selftest
+
+$(SCAN_CHAINS): $(OUT)/3_place.odb
+
+# shift simulation of a netlist into a folder: $(call shift_simulation,NETLIST,FOLDER)
+define shift_simulation
+	$(if $(gate_sim),,$(error the shift simulation needs gate_sim from the tool include))
+	rm -rf $(2) && mkdir -p $(2)
+	python3 scripts/scan_shift.py prepare --netlist $(1) --chains $(SCAN_CHAINS) \
+		--cells $(PLATFORM)/verilog/stdcell --models $(SHIFT_MODELS) --bench tb/scan_shift_tb.sv \
+		--seed $(SHIFT_SEED) --out $(2)
+	$(call gate_sim,$(2)/files.f,scan_shift_tb,$(2)/sim.log); echo $$? > $(2)/sim.status
+endef
+
+# pass or fail of a slice report: $(call slice_verdict,REPORT)
+slice_verdict = awk -v limit=$(SLICE_MIN_PCT) '/^slice rule:/ { share = 100.0 * $$3 / $$5; found = 1 } \
+	END { if (!found) { print "slice-rule: no slice rule in the report"; exit 1 } \
+	printf "FIGURE slice_rule_pct %.2f\n", share; \
+	verdict = share >= limit ? "PASS" : "FAIL"; \
+	printf "slice-rule: %s, %.2f%% within tolerance, at least %s%% needed\n", verdict, share, limit; \
+	exit (verdict == "FAIL") }' $(1)
+
+# every chain shifted from scan_in to scan_out
+scan-shift: $(NETLIST) $(SCAN_CHAINS) | $(REPORTS)
+	$(call shift_simulation,$(NETLIST),$(OUT)/scan_shift)
+	python3 scripts/scan_shift.py report --out $(OUT)/scan_shift --report $(REPORTS)/scan_shift.rpt
+
+# SLVT share of the netlist
+vt-share: $(NETLIST) | $(REPORTS)
+	python3 scripts/vt_share.py $(NETLIST) --max-pct $(SLVT_MAX_PCT) --report $(REPORTS)/vt_share.rpt
+
+# slice rule on any database: make slice-rule DB=path
+slice-rule: slices
+	$(call slice_verdict,$(REPORTS)/slices_$(notdir $(basename $(DB))).rpt)
+
+# the floorplan check and the three above, all of them with make -k
+own-checks: check-floorplan vt-share slice-rule scan-shift
+
+# Each self-test builds a faulty input from the placed design and expects
+# its check to fail on it, with the faults named in the report.
+BAD_SCAN := $(OUT)/bad_scan
+scan-shift-selftest: $(OUT)/3_place.v $(SCAN_CHAINS)
+	rm -rf $(BAD_SCAN) && mkdir -p $(BAD_SCAN)
+	python3 tests/cases/bad_scan/make_bad.py --netlist $(OUT)/3_place.v --chains $(SCAN_CHAINS) \
+		--out $(BAD_SCAN)/3_place.v
+	$(call shift_simulation,$(BAD_SCAN)/3_place.v,$(BAD_SCAN)/run)
+	if python3 scripts/scan_shift.py report --out $(BAD_SCAN)/run --report $(BAD_SCAN)/scan_shift.rpt \
+		> /dev/null; then echo "scan-shift passed a faulty netlist"; exit 1; fi
+	grep -v '^#' tests/cases/bad_scan/expected.txt | while read -r expected; do \
+		grep -Eq "$$expected" $(BAD_SCAN)/scan_shift.rpt || { echo "not reported: $$expected"; exit 1; }; \
+	done
+	grep FAIL $(BAD_SCAN)/scan_shift.rpt
+
+BAD_VT := $(OUT)/bad_vt
+vt-share-selftest: $(OUT)/3_place.v
+	rm -rf $(BAD_VT) && mkdir -p $(BAD_VT)
+	python3 tests/cases/bad_vt/make_bad.py $(OUT)/3_place.v $(BAD_VT)/3_place.v
+	if python3 scripts/vt_share.py $(BAD_VT)/3_place.v --max-pct $(SLVT_MAX_PCT) --report $(BAD_VT)/vt_share.rpt \
+		> /dev/null; then echo "vt-share passed a faulty netlist"; exit 1; fi
+	grep -E '^FIGURE slvt_share_pct (29|3[0-9])\.' $(BAD_VT)/vt_share.rpt
+	grep '^vt_share: FAIL' $(BAD_VT)/vt_share.rpt
+
+BAD_SLICES := $(OUT)/bad_slices
+slice-rule-selftest: $(OUT)/3_place.def | $(LOGS)
+	rm -rf $(BAD_SLICES) && mkdir -p $(BAD_SLICES)
+	python3 tests/cases/bad_slices/make_bad.py $(OUT)/3_place.def $(BAD_SLICES)/3_place.def
+	SLICE_DB=$(BAD_SLICES)/3_place.def SLICE_REPORT=$(BAD_SLICES)/slices.rpt \
+		$(call pnr_stage,flow/slices.tcl,$(BAD_SLICES)/slices.log)
+	if $(call slice_verdict,$(BAD_SLICES)/slices.rpt) > $(BAD_SLICES)/slice_rule.log; then \
+		echo "slice-rule passed a faulty placement"; exit 1; fi
+	grep -E '^FIGURE slice_rule_pct ([0-8][0-9]|9[0-4])\.' $(BAD_SLICES)/slice_rule.log
+	grep '^slice-rule: FAIL' $(BAD_SLICES)/slice_rule.log
+
+own-checks-selftest: scan-shift-selftest vt-share-selftest slice-rule-selftest
