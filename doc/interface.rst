@@ -533,7 +533,7 @@ address and its data may arrive in any order and in any cycles.
      - the bytes whose ``wstrb`` bit is 1 are written; response OKAY
    * - a write to ``JOB`` with ``wstrb[0]`` 1 and fewer than two jobs queued
      - the job is queued; response OKAY
-   * - a write to ``JOB`` with two jobs queued
+   * - a write to ``JOB`` with two jobs queued and none leaving on that edge
      - the job is dropped, ``STATUS.overflow`` is set; response SLVERR
    * - a write to ``JOB`` with ``wstrb[0]`` 0
      - nothing is queued; response OKAY
@@ -546,9 +546,10 @@ address and its data may arrive in any order and in any cycles.
      - data 0; response SLVERR
    * - a read and a write of one register taking effect on the same edge
      - the read returns the value from before the write
-   * - a job written on the edge at which another job starts
-     - both are counted: the queue never drops a job while it holds fewer
-       than two
+   * - a job written on the ``cfg_clk`` edge at which the head leaves the
+       queue for a starting job
+     - the job is queued, also when two jobs were queued before that edge,
+       because the queue holds at most two after the edge; response OKAY
 
 Responses of writes return in the order of the writes, and reads likewise.
 
