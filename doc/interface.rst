@@ -514,8 +514,10 @@ Plane 3 is taken as plane 2.
      - ``mv_reserved``
      - sticky: a vector had a reserved bit set
 
-Writing 1 to bits 24, 25 or 26 clears them. A job that ends cancelled (see
-`Resets`_) does not count in ``done``.
+Writing 1 to bits 24, 25 or 26 clears them. ``overflow`` and ``done`` are
+registers of the ``cfg_clk`` domain, and ``tile_framing`` and
+``mv_reserved`` of the core domain, so each reset clears only its own. A
+job that ends cancelled (see `Resets`_) does not count in ``done``.
 
 Register accesses
 ~~~~~~~~~~~~~~~~~
