@@ -10,6 +10,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 # scan_mode is high in test, so the reset ports drive the domains directly
 set_case_analysis 1 [get_ports scan_mode]
+# the tester holds both resets inactive while the chains shift, so that no
+# flop clears mid-shift; through scan_mode they would otherwise reach the
+# domains and the AXI4-Lite readies directly
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports cfg_rst_n]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
