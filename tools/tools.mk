@@ -8,8 +8,10 @@ SYNTH_THREADS := 8
 PNR_THREADS := 8
 EQCHECK_WALL_S := 1800
 
-# a stage script of flow/ on the router: $(call pnr_stage,SCRIPT,LOG)
-pnr_stage = $(PNR) -threads $(PNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+# a stage script of flow/ on the router, with the router's own options in
+# PNR_HOOKS: $(call pnr_stage,SCRIPT,LOG)
+PNR_HOOKS := tools/laypnr.tcl
+pnr_stage = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(PNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 	|| { tail -30 $(2); exit 1; }
 
 # synthesis into $@ from $(RTL_FILES), with stages kept for the equivalence check
@@ -23,20 +25,24 @@ endef
 
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real path of $(EQ_DIR) with its inputs in in/. The scan outputs leave the
-# reference and a copy of the netlist, since the RTL ties them low.
+# reference and a copy of the netlist, since the RTL ties them low. A target
+# may set EQ_NETLIST and EQ_DIR for another netlist; the logs take the
+# folder's name.
+EQ_NETLIST = $(OUT)/3_place.v
 EQ_DIR = $(OUT)/eqcheck
+EQ_LOG = $(abspath $(LOGS))/$(notdir $(EQ_DIR))
 define equivalence_recipe
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cp -r $(OUT)/synth_stages $(EQ_DIR)/in/stages
 	perl -0pe 's/,(\s*)scan_out(\s*[,)])/$$2/; s/\boutput (\[15:0\] scan_out;)/wire $$1/' \
-	  $(OUT)/3_place.v > $(EQ_DIR)/in/net.v
+	  $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	$(SYNTH) ref --top rsu -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(LOGS)/eqcheck_ref.log 2>&1 \
-	  || { tail -20 $(LOGS)/eqcheck_ref.log; exit 1; }
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_LOG)_ref.log 2>&1 \
+	  || { tail -20 $(EQ_LOG)_ref.log; exit 1; }
 	sed -e 's|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|' -e 's|,\]|]|' -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
 	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > $(abspath $(LOGS))/eqcheck.log 2>&1; \
-	  status=$$?; tail -5 $(abspath $(LOGS))/eqcheck.log; exit $$status
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > $(EQ_LOG).log 2>&1; \
+	  status=$$?; tail -5 $(EQ_LOG).log; exit $$status
 endef
 
 SIM_THREADS := 4
