@@ -9,6 +9,7 @@ RTL_FILES ?= rtl/rsu_pkg.sv $(filter-out rtl/rsu_pkg.sv,$(sort $(wildcard rtl/*.
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
+PYTHON ?= python3
 
 include tools/tools.mk
 
@@ -21,8 +22,9 @@ EQ_LIBS := $(foreach vt,R L,$(foreach group,AO_$(vt)VT_SS_nldm_211120 INVBUF_$(v
 SETTINGS := flow/settings
 STAGE_ENV = REPORTS=$(REPORTS) SDC=constraints/func.sdc
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-selftest slices congestion eqcheck early picture images clean
-all: place
+.PHONY: all synth floorplan place cts route eco final gds views signoff check-floorplan check-floorplan-selftest \
+	slices congestion eqcheck eqcheck-final early picture images clean
+all: gds
 
 $(REPORTS) $(LOGS):
 	mkdir -p $@
@@ -49,11 +51,82 @@ $(OUT)/2_floorplan.odb: $(OUT)/2_2_scan.odb flow/pdn.tcl flow/session.tcl \
 
 # placement with scan stitching and slices
 place: $(OUT)/3_place.odb
-$(OUT)/3_place.odb: $(OUT)/2_floorplan.odb flow/place.tcl flow/slices.tcl flow/session.tcl constraints/func.sdc \
+$(OUT)/3_place.odb: $(OUT)/2_floorplan.odb flow/place.tcl flow/slices.tcl flow/session.tcl flow/hooks.tcl $(PNR_HOOKS) constraints/func.sdc \
 		$(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl
 	$(STAGE_ENV) DB_IN=$< DB_OUT=$@ DEF_OUT=$(OUT)/3_place.def NETLIST_OUT=$(OUT)/3_place.v \
 		$(call pnr_stage,flow/place.tcl,$(LOGS)/3_place.log)
 $(OUT)/3_place.def $(OUT)/3_place.v: $(OUT)/3_place.odb
+
+# what the stages after placement source beside their own script
+LAYOUT_SCRIPTS := flow/session.tcl flow/slices.tcl flow/measure.tcl flow/hooks.tcl $(PNR_HOOKS)
+
+# clock trees, the SRAM clock branches and repair with propagated clocks
+cts: $(OUT)/4_cts.odb
+$(OUT)/4_cts.odb: $(OUT)/3_place.odb flow/cts.tcl $(LAYOUT_SCRIPTS) constraints/func.sdc \
+		$(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl
+	$(STAGE_ENV) DB_IN=$< DB_OUT=$@ $(call pnr_stage,flow/cts.tcl,$(LOGS)/4_cts.log)
+
+# global route with repair, detailed route and fill
+route: $(OUT)/5_route.odb
+$(OUT)/5_route.odb: $(OUT)/4_cts.odb flow/route.tcl $(LAYOUT_SCRIPTS) constraints/func.sdc \
+		$(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl
+	$(STAGE_ENV) DB_IN=$< DB_OUT=$@ DEF_OUT=$(OUT)/5_route.def SPEF_OUT=$(OUT)/5_route.spef \
+		$(call pnr_stage,flow/route.tcl,$(LOGS)/5_route.log)
+$(OUT)/5_route.def $(OUT)/5_route.spef: $(OUT)/5_route.odb
+
+# a repair round on the routed design, which passes it on unchanged when
+# nothing fails
+eco: $(OUT)/6_eco.odb
+$(OUT)/6_eco.odb: $(OUT)/5_route.odb $(OUT)/5_route.spef flow/eco.tcl $(LAYOUT_SCRIPTS) constraints/func.sdc \
+		constraints/shift.sdc $(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl $(SETTINGS)/place.tcl \
+		$(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl
+	$(STAGE_ENV) SHIFT_SDC=constraints/shift.sdc DB_IN=$< SPEF_IN=$(OUT)/5_route.spef DB_OUT=$@ \
+		SPEF_OUT=$(OUT)/6_eco.spef $(call pnr_stage,flow/eco.tcl,$(LOGS)/6_eco.log)
+
+# final database, DEF and netlist, and the GDS with the kit's cells; the
+# SRAMs have no layout and stay empty
+final: $(OUT)/final.def $(OUT)/final.gds
+gds: final
+$(OUT)/final.def: $(OUT)/6_eco.odb flow/finish.tcl flow/measure.tcl $(SETTINGS)/common.tcl $(SETTINGS)/scan.tcl \
+		$(SETTINGS)/route.tcl
+	REPORTS=$(REPORTS) DB_IN=$< DB_OUT=$(OUT)/final.odb DEF_OUT=$@ NETLIST_OUT=$(OUT)/final.v \
+		$(call pnr_stage,flow/finish.tcl,$(LOGS)/7_final.log)
+$(OUT)/final.odb $(OUT)/final.v: $(OUT)/final.def
+
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+CELL_GDS := $(foreach vt,R L,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(OUT)/final.gds: $(OUT)/final.def scripts/gds_merge.py
+	$(PYTHON) scripts/gds_merge.py --def $< --top $(DESIGN) --tech $(PLATFORM)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeram.*' --out $@ \
+		> $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
+
+# hand-off views: abstract, timing models and parasitics at SS and FF, each
+# corner in a session of its own, netlist, constraints and GDS
+VIEWS := $(OUT)/views
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef _ss.lib _ff.lib _ss.spef _ff.spef .v .gds) \
+	$(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+views: $(VIEW_FILES)
+$(VIEWS):
+	mkdir -p $@
+$(VIEWS)/$(DESIGN).lef: $(OUT)/final.odb flow/abstract.tcl | $(VIEWS)
+	DB_IN=$< VIEWS=$(VIEWS) $(call pnr_stage,flow/abstract.tcl,$(LOGS)/8_views_lef.log)
+$(OUT)/model.sdc: constraints/func.sdc
+	grep -v set_driving_cell $< > $@
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(OUT)/final.odb $(OUT)/model.sdc flow/views.tcl \
+		$(SETTINGS)/common.tcl $(SETTINGS)/route.tcl | $(VIEWS)
+	DB_IN=$< VIEWS=$(VIEWS) CORNER=$* SDC=$(OUT)/model.sdc $(call pnr_stage,flow/views.tcl,$(LOGS)/8_views_$*.log)
+$(VIEWS)/$(DESIGN).v: $(OUT)/final.v | $(VIEWS)
+	cp $< $@
+$(VIEWS)/$(DESIGN).gds: $(OUT)/final.gds | $(VIEWS)
+	cp $< $@
+$(VIEWS)/%.sdc: constraints/%.sdc | $(VIEWS)
+	cp $< $@
+
+# the whole sign-off on the final layout
+signoff: $(OUT)/final.def $(OUT)/final.gds
+	$(SIGNOFF) run signoff/$(DESIGN).toml
 
 # slice report of any database: make slices DB=path
 DB ?= $(OUT)/3_place.odb
@@ -94,6 +167,12 @@ check-floorplan-selftest: $(OUT)/3_place.def
 
 # equivalence of the placed netlist with the RTL
 eqcheck: $(OUT)/3_place.v
+	$(equivalence_recipe)
+
+# equivalence of the routed netlist with the RTL
+eqcheck-final: EQ_NETLIST = $(OUT)/final.v
+eqcheck-final: EQ_DIR = $(OUT)/eqcheck_final
+eqcheck-final: $(OUT)/final.v
 	$(equivalence_recipe)
 
 # signoff's early checks on the placed DEF

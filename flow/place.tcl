@@ -3,6 +3,7 @@ foreach part {common floorplan scan place} {
 }
 read_db $::env(DB_IN)
 source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/hooks.tcl
 set_wire_values
 read_sdc $::env(SDC)
 set_dont_use $pnr_dont_use
@@ -148,14 +149,23 @@ global_placement -incremental -timing_driven -density $place_density
 slice_release
 detailed_placement
 
+# Every port that switches meets a buffer, as sign-off asks. buffer_ports
+# leaves out the clocks, the ports under case analysis and the two reset
+# ports, which have no input delay in func.
+buffer_ports -buffer_cell $port_buffer
+foreach port {rst_n cfg_rst_n} {
+  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port -net_name ${port}_port
+}
+
 # Repair would resize or move the slot registers, which a fixed status does
 # not prevent, so they are untouchable until it ends. The clock tree builder
 # refuses untouchable flops, so they are freed again before the database is
-# written. scan_en is under case analysis and needs -case_ports.
+# written. scan_en is under case analysis, and the tool hooks give the option
+# that lets repair_design buffer it too.
 set slotted [slice_fix]
 set_dont_touch $slotted
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 unset_dont_touch $slotted

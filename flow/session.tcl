@@ -32,6 +32,8 @@ proc report_stage {stage file {timing 1}} {
     if {[$master isBlock]} {
       incr macros
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      continue
     } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
       incr taps
       set tap_area [expr {$tap_area + $area}]
