@@ -49,3 +49,6 @@ SIM_THREADS := 4
 
 # gate-level simulation with the kit's cell models, timing off: $(call gate_sim,FILELIST,TOP,LOG)
 gate_sim = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) > $(3) 2>&1
+
+# four-state RTL simulation from power-up: $(call four_state_sim,FILELIST,TOP,LOG)
+four_state_sim = $(SIM) sim -f $(1) --top $(2) +period_ns=1 > $(3) 2>&1
