@@ -22,7 +22,7 @@ EQ_LIBS := $(foreach vt,R L,$(foreach group,AO_$(vt)VT_SS_nldm_211120 INVBUF_$(v
 SETTINGS := flow/settings
 STAGE_ENV = REPORTS=$(REPORTS) SDC=constraints/func.sdc
 
-.PHONY: all synth floorplan place cts route eco final gds views signoff check-floorplan check-floorplan-selftest \
+.PHONY: own-signoff xcheck all synth floorplan place cts route eco final gds views signoff check-floorplan check-floorplan-selftest \
 	slices congestion eqcheck eqcheck-final early picture images clean
 all: gds
 
@@ -125,8 +125,25 @@ $(VIEWS)/%.sdc: constraints/%.sdc | $(VIEWS)
 	cp $< $@
 
 # the whole sign-off on the final layout
-signoff: $(OUT)/final.def $(OUT)/final.gds
-	$(SIGNOFF) run signoff/$(DESIGN).toml
+# the whole sign-off: the command on the final layout, then the project's own
+# checks on the final netlist and database; both run, and either fails it
+signoff: $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES)
+	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) -k own-signoff || status=1; exit $$status
+
+own-signoff: $(OUT)/final.v $(OUT)/final.def
+	status=0; \
+	$(MAKE) -k scan-shift vt-share NETLIST=$(OUT)/final.v || status=1; \
+	$(MAKE) slice-rule DB=$(OUT)/final.def || status=1; \
+	$(MAKE) xcheck || status=1; exit $$status
+
+# four-state run from power-up: no control output unknown after reset
+XCHECK := $(OUT)/xcheck
+xcheck: $(RTL_FILES) tb/rsu_xcheck_tb.sv
+	rm -rf $(XCHECK) && mkdir -p $(XCHECK)
+	printf '%s\n' $(RTL_FILES) tb/models/*.sv tb/rsu_xcheck_tb.sv > $(XCHECK)/files.f
+	$(call four_state_sim,$(XCHECK)/files.f,rsu_xcheck_tb,$(XCHECK)/sim.log); status=$$?; \
+		tail -2 $(XCHECK)/sim.log; [ $$status -eq 0 ] && [ "$$(tail -1 $(XCHECK)/sim.log)" = "BENCH PASS" ]
 
 # slice report of any database: make slices DB=path
 DB ?= $(OUT)/3_place.odb
