@@ -33,7 +33,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # the SRAMs' M4 supply stripes meet the M9 straps through via stacks
 define_pdn_grid -name sram -macro -cells [list $tile_master $knot_master] \
   -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns 2 \
+  -min_width_layers {M5 M6 M7 M8}
 
 pdngen
 
