@@ -1,9 +1,9 @@
 # outline
 set utilization 0.53
 set aspect 1.5
-# width and height of the core once the outline is frozen; empty sizes it
-# from the netlist
-set core_size {}
+# width and height of the core, frozen with the RTL; empty sizes it from the
+# netlist at the utilization above (the frozen netlist gave 52.95%)
+set core_size {203.148 135.54}
 # the margin holds the M8 and M9 ring, two straps of each net side by side
 set core_margin 4.32
 
