@@ -22,7 +22,7 @@ EQ_LIBS := $(foreach vt,R L,$(foreach group,AO_$(vt)VT_SS_nldm_211120 INVBUF_$(v
 SETTINGS := flow/settings
 STAGE_ENV = REPORTS=$(REPORTS) SDC=constraints/func.sdc
 
-.PHONY: own-signoff xcheck all synth floorplan place cts route eco final gds views signoff check-floorplan check-floorplan-selftest \
+.PHONY: own-signoff xcheck picture-final all synth floorplan place cts route eco final gds views signoff check-floorplan check-floorplan-selftest \
 	slices congestion eqcheck eqcheck-final early picture images clean
 all: gds
 
@@ -203,10 +203,17 @@ picture: $(OUT)/3_place.def
 		|| { tail -20 $(LOGS)/picture.log; exit 1; }
 	ls $(REPORTS)/*.png
 
+# the routed layout
+picture-final: $(OUT)/final.def
+	DEF=$(OUT)/final.def SETTINGS=$(SETTINGS) IMAGES=$(REPORTS) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -no_init -exit scripts/picture_final.tcl > $(LOGS)/picture_final.log 2>&1 \
+		|| { tail -20 $(LOGS)/picture_final.log; exit 1; }
+
 # the small pictures that doc/ and the README show
-images: picture
+images: picture picture-final
 	convert $(REPORTS)/3_place.png -resize 480x doc/images/rsu_placed.png
 	convert $(REPORTS)/3_place_congestion.png -resize 700x doc/images/rsu_placed_congestion.png
+	convert $(REPORTS)/final.png -resize 480x doc/images/rsu_routed.png
 
 clean:
 	rm -rf $(OUT)

@@ -131,3 +131,14 @@ Power
 
 Signals use M1 to M7. M8 and M9 carry only power: M9 straps run vertically
 and M8 straps horizontally. The SoC grid connects to the block on M9.
+
+Views
+-----
+
+``make views`` writes the hand-off views to ``build/rsu/views/``: the GDS,
+the LEF abstract, Liberty timing models at SS and FF (each written in a
+session of its own, from the functional SDC without its driving cells),
+SPEF at both corners, the final netlist and both SDC files. The slice
+placement script is ``flow/slices.tcl``; ``make slices DB=build/rsu/final.odb``
+writes its report for the final database.
+

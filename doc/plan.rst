@@ -472,5 +472,24 @@ pitch of 14.4 um, which gives every tile SRAM column a VDD and a VSS strap,
 and reach the rails and the SRAMs' M4 stripes through via stacks. An M8 ring
 in the die margin ties the M9 straps together. M8 straps across the core
 would cover the rails under them from the M9 via stacks, so the ring takes
-their place. No supply shape stands on M3 to M7 other than via pads. The
-strap pitch is to be confirmed by the static IR-drop result.
+their place. No supply shape stands on M3 to M7 other than via pads, and every
+stack keeps two cut columns with minimum-width pads, because M7 allows no
+pad wider than 640 nm. With 3 mW in each tile SRAM and 4 mW in the knot
+memory, and the supplies fed over the M9 strap pins, the static drop at SS
+is 2.05% (sign-off run 2), so the 14.4 um pitch holds the 3% limit with
+room for the SoC's share.
+
+Clock tree
+----------
+
+``clk`` and ``cfg_clk`` have trees of their own, with bounded skew. The
+SRAM clock pins leave the register tree while it is built and hang on a
+branch of their own from the clock port, which reaches them about 60 ps
+ahead of the registers. That meets the SRAMs' 50 ps input hold without hold
+buffers and gives the same time to the read path into the alignment
+registers. ``cfg_clk`` carries delay buffers at its root, so that its mean
+arrival matches ``clk``'s, because every path between them is timed as one
+core period. Port registers, with both pass-through stages, are balanced to
+within a few picoseconds of their mean, inside the sign-off's port-skew
+window. The SDC is read again after the tree, so that the port budgets
+count from the propagated mean arrival.

@@ -34,4 +34,30 @@ taps; the macros add 7,174 um2.
      - 7,894.5
      - ``trial_placement.rst``
 
-``signoff.csv`` will hold the figures of the first whole sign-off run.
+   * - sign-off run 1
+     - 58bda24
+     - GDS, sign-off
+     - 0 (worst +35.9)
+     - 0
+     - +4.3
+     - 0
+     - 54 (M7.W.2)
+     - 53,530
+     - 8,159.3
+     - ``first_pass.rst``
+   * - sign-off run 2, SIGNOFF PASS
+     - 86782b9
+     - GDS, sign-off
+     - 0 (worst +24.8)
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 52,526
+     - 8,089.3
+     - ``first_pass.rst``
+
+From sign-off run 1 on, WNS and hold come from the sign-off command with
+extracted parasitics and propagated clocks, and DRC is the sign-off deck's
+count beyond a stock block's. ``signoff.csv`` holds the main figures of run
+2, written by ``signoff run signoff/rsu.toml --record``.

@@ -83,6 +83,9 @@ the only horizontal signal layer over the macros, is at 20.1%.
    M6              801670        161274           20.12%             0 /  0 /  0
    Total          5409476        695838           12.86%             0 /  0 /  0
 
+The picture ``doc/images/rsu_placed_congestion.png`` shows the global-route
+congestion of this run over the tile buffer and the north band.
+
 The longer excerpts stand in ``excerpts/trial_place_setup.txt`` and
 ``excerpts/trial_place_metrics.txt``.
 
