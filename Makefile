@@ -135,6 +135,7 @@ own-signoff: $(OUT)/final.v $(OUT)/final.def
 	status=0; \
 	$(MAKE) -k scan-shift vt-share NETLIST=$(OUT)/final.v || status=1; \
 	$(MAKE) slice-rule DB=$(OUT)/final.def || status=1; \
+	$(MAKE) port-paths PORT_DEF=$(OUT)/final.def || status=1; \
 	$(MAKE) xcheck || status=1; exit $$status
 
 # four-state run from power-up: no control output unknown after reset

@@ -89,7 +89,8 @@ runs are named by their ``+test`` plusarg.
        vector stream and -130 ps on the tile stream.
      - serious
      - Every stream and AXI4-Lite channel enters through a register slice.
-     - sign-off timing, no path from an input port to an output port
+     - ``make port-paths`` on the final DEF finds no path from an input
+       port to an output port in func; sign-off timing
    * - R11
      - Supply straps on a vertical layer below M8 take signal tracks.
      - minor

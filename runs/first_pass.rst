@@ -134,8 +134,9 @@ fans out into the logic behind the old bypass.
 The project's own checks passed on the same final netlist and database
 (``make own-signoff``): every one of the 16 chains shifted with no
 mismatch, the SLVT share is 0%, all 1,544 slot registers lie within 1 um
-of their slots, and the four-state run from power-up saw no unknown control
-output.
+of their slots, the four-state run from power-up saw no unknown control
+output, and no path runs from an input port to an output port in func
+(``make port-paths``, added after run 2 and run on the same DEF).
 
 What the figures rest on
 ------------------------

@@ -5,7 +5,7 @@ SHIFT_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
 SLVT_MAX_PCT := 28
 SLICE_MIN_PCT := 95
 
-.PHONY: scan-shift vt-share slice-rule own-checks scan-shift-selftest vt-share-selftest slice-rule-selftest \
+.PHONY: port-paths port-paths-selftest scan-shift vt-share slice-rule own-checks scan-shift-selftest vt-share-selftest slice-rule-selftest \
 	own-checks-selftest
 
 $(SCAN_CHAINS): $(OUT)/3_place.odb
@@ -42,7 +42,7 @@ slice-rule: slices
 	$(call slice_verdict,$(REPORTS)/slices_$(notdir $(basename $(DB))).rpt)
 
 # the floorplan check and the three above, all of them with make -k
-own-checks: check-floorplan vt-share slice-rule scan-shift
+own-checks: check-floorplan vt-share slice-rule scan-shift port-paths
 
 # Each self-test builds a faulty input from the placed design and expects
 # its check to fail on it, with the faults named in the report.
@@ -79,4 +79,21 @@ slice-rule-selftest: $(OUT)/3_place.def | $(LOGS)
 	grep -E '^FIGURE slice_rule_pct ([0-8][0-9]|9[0-4])\.' $(BAD_SLICES)/slice_rule.log
 	grep '^slice-rule: FAIL' $(BAD_SLICES)/slice_rule.log
 
-own-checks-selftest: scan-shift-selftest vt-share-selftest slice-rule-selftest
+own-checks-selftest: scan-shift-selftest vt-share-selftest slice-rule-selftest port-paths-selftest
+
+# R10: no path from an input port to an output port, on any DEF
+PORT_DEF ?= $(OUT)/3_place.def
+port-paths: $(PORT_DEF) | $(REPORTS)
+	DEF=$(PORT_DEF) SDC=constraints/func.sdc SETTINGS=$(SETTINGS) REPORT=$(REPORTS)/port_paths.rpt \
+		$(OPENROAD) -no_splash -no_init -exit scripts/port_paths.tcl > $(LOGS)/port_paths.log 2>&1; \
+		status=$$?; tail -1 $(LOGS)/port_paths.log; exit $$status
+
+# the check must fail on a netlist whose ready follows its valid
+port-paths-selftest: | $(REPORTS) $(LOGS)
+	if NETLIST=tests/cases/bad_port_path/bad.v TOP=bad_port_path SDC=tests/cases/bad_port_path/bad.sdc \
+		SETTINGS=$(SETTINGS) REPORT=$(REPORTS)/port_paths_bad.rpt \
+		$(OPENROAD) -no_splash -no_init -exit scripts/port_paths.tcl > $(LOGS)/port_paths_bad.log 2>&1; \
+		then echo "port-paths passed a netlist with a port-to-port path"; exit 1; fi
+	grep -q "path s_valid -> s_ready" $(REPORTS)/port_paths_bad.rpt
+	tail -1 $(LOGS)/port_paths_bad.log
+

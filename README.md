@@ -39,6 +39,7 @@ typical-only views and are estimates.
 | pins, layers, signals on M1 to M7 | as specified | met | `make check-floorplan`, sign-off routing |
 | DRC, LVS | no error beyond a stock block's | 0 | sign-off run 2 |
 | scan | 16 chains, never mixing clocks | 16 chains, every bit shifted | `make own-signoff` |
+| register slices at every stream and AXI4-Lite channel | no input-to-output path | none in func | `make port-paths` on the final DEF |
 
 Power at the workload is 69.4 mW, of which 53.8 mW is the SRAMs'. Run
 records and the table of runs are in `runs/`; the sign-off summary is in
@@ -71,8 +72,8 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, `signoff run signoff/rsu.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, the
-floorplan check, the scan shift simulation, the SLVT count and the slice
-rule with their self-tests on faulty inputs, the equivalence check of the
+floorplan check, the scan shift simulation, the SLVT count, the slice
+rule and the port-to-port path check with their self-tests on faulty inputs, the equivalence check of the
 placed netlist and the early sign-off checks on the placed DEF.
 
 `make` builds the GDS from the RTL; `make views` writes the hand-off views
