@@ -33,12 +33,19 @@ set core [$block getCoreArea]
 odb::dbSBox_create $swire [[$block getTech] findLayer M5] [expr {[$core xMin] + 20 * $dbu}] [$core yMin] \
   [expr {[$core xMin] + 20 * $dbu + 120}] [$core yMax] STRIPE
 
-# chain 3 cut after its first flop
+# chain 3 cut after its first flop, found through the port buffer
 set first ""
-foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    set first [$iterm getInst]
+set net [[$block findBTerm {scan_in[3]}] getNet]
+while {$first eq "" && $net ne "NULL"} {
+  set next "NULL"
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set first [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "A" && [$iterm isInputSignal]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+    }
   }
+  set net $next
 }
 set next_net [[$first findITerm QN] getNet]
 foreach iterm [$next_net getITerms] {
