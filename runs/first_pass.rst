@@ -147,7 +147,9 @@ specification's 3 mW and 4 mW give, so power and the drop are estimates
 too. The drop is computed with the supplies fed over the M9 strap pins of
 the block, as the SoC grid would join them; it leaves out the SoC's own
 drop above the block. The DRC deck ran on 66 of the die's 330 windows, as
-the sign-off draws them. The equivalence with the RTL rests for 867 of
+the sign-off draws them; two more runs of the check alone on the same GDS
+with ``--seed 2`` and ``--seed 3`` drew other windows and passed too, so
+at most 198 windows have been judged. The equivalence with the RTL rests for 867 of
 29,630 compare points on 20,000 random cycles (binning's row-times-scale
 products), not on a proof.
 

@@ -56,7 +56,8 @@ hand-off views, and sign-off.
 
 Open, and listed where they stand:
 
-- The DRC deck of the sign-off judged 66 of the die's 330 windows.
+- The DRC deck of the sign-off judged 66 of the die's 330 windows, and two
+  runs with other seeds judged two more draws; the rest is unjudged.
 - The IR drop counts the block alone, fed over its M9 strap pins; the SoC's
   bump map is not known here.
 - Two mutants survive, with reasons in `tb/README.rst`.
