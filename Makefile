@@ -198,6 +198,9 @@ include scripts/checks.mk
 # the worst paths of each class from a sign-off output, for the run record
 include scripts/paths.mk
 
+# ECO 1: patched sources, the ECO stages on the final database
+include eco/eco1.mk
+
 # floorplan and scan targets on the placed design
 CHECK_DEF ?= $(OUT)/3_place.def
 check-floorplan: $(CHECK_DEF)
