@@ -53,3 +53,12 @@ name = ["s_tile_*", "s_mv_*", "m_pix_*", "pass_in*", "pass_out*", "s_axil_*", "r
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# The ECO starts from the release 1.0 final database. Left out: logic and
+# netlist, which the change alters by design; clock_tree, which gains the
+# nine new registers as sinks on existing leaves; base_layers, because new
+# cells take the place of fill.
+[frozen]
+start = "build/rsu/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "functional ECO on release 1.0: new cells in free sites, every start cell in place"

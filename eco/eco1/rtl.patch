@@ -87,7 +87,7 @@ diff -ruN a/rtl/rsu_smoother.sv b/rtl/rsu_smoother.sv
  );
  
    import rsu_pkg::*;
-@@ -138,6 +141,31 @@
+@@ -138,6 +141,32 @@
      end
    end
  
@@ -95,23 +95,24 @@ diff -ruN a/rtl/rsu_smoother.sv b/rtl/rsu_smoother.sv
 +  logic       clamp_x;
 +  logic       clamp_y;
 +  logic       clamp_event;
-+  logic       clamp_event_q;
++  logic [1:0] clamp_delay;
 +  logic [3:0] clamp_mask;
 +
 +  assign clamp_x = $signed(scaled_x[24:8]) > 17'sd4096 || $signed(scaled_x[24:8]) < -17'sd4096;
 +  assign clamp_y = $signed(scaled_y[24:8]) > 17'sd4096 || $signed(scaled_y[24:8]) < -17'sd4096;
 +  assign clamp_event = busy && step == 3'd3 && (clamp_x || clamp_y);
 +
-+  // A clear from cfg_clk is seen on two clk edges, so a clamp on the first
-+  // one sets its flag again on the second. sensor holds through step 4.
-+  assign clamp_mask = clamp_event || clamp_event_q ? 4'd1 << sensor : 4'd0;
++  // A clear is seen on the two clk edges after the cfg_clk edge that takes
++  // the STATUS write, so a clamp sets its flag again on both of them and a
++  // clamp on the write's own edge survives. sensor holds through step 5.
++  assign clamp_mask = clamp_event || clamp_delay != 2'd0 ? 4'd1 << sensor : 4'd0;
 +
 +  always_ff @(posedge clk) begin
 +    if (core_reset) begin
-+      clamp_event_q <= 1'b0;
++      clamp_delay <= '0;
 +      clamped <= '0;
 +    end else begin
-+      clamp_event_q <= clamp_event;
++      clamp_delay <= {clamp_delay[0], clamp_event};
 +      clamped <= (clamped & ~clamp_clear) | clamp_mask;
 +    end
 +  end
