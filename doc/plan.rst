@@ -427,6 +427,59 @@ least-squares solution, while a frame with vectors near every knot tracks
 the exact solution within 1/256 sample. The model fixes the arithmetic, and
 the testbench compares bit for bit.
 
+Size
+----
+
+The planned size is 58,261 placed cells at ``LANES`` 4, of which 49,083
+come from synthesis, as sign-off run 6 measured them (``make signoff`` at
+commit 6ba1d52). The specification's estimate of about 50,000 cells, by
+which the trial placement chose four lanes with 50,129 placed cells
+(``make place`` at commit 4274e5f), fell short for two reasons.
+
+The products written out as rows and carry-save trees in ``rsu_product``,
+which the equivalence proof needs, raised the synthesized netlist from
+44,897 cells (sign-off run 2, commit 86782b9) to 49,083 (sign-off run 3,
+commit b152e5c). Its cell area at the floorplan rose by 364 um2, from 7,404
+to 7,768 um2.
+
+The layout adds 9,178 cells to the synthesized netlist, mostly buffers. The
+stage metrics of the layout built for sign-off run 3, whose final DEF run 6
+rebuilt unchanged, split them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells at the end
+     - added
+     - mainly
+   * - synthesis
+     - 49,083
+     - 
+     - 
+   * - placement
+     - 55,364
+     - 6,281
+     - buffers and rebuilt logic of the repair during and after global
+       placement, among them 882 port buffers and 38 hold buffers
+   * - clock trees
+     - 57,161
+     - 1,797
+     - 1,419 hold buffers, the rest clock-tree, SRAM branch and delay
+       buffers
+   * - repair after global routing
+     - 58,261
+     - 1,100
+     - 754 hold buffers and 346 setup buffers
+   * - detailed routing and the repair round after it
+     - 58,261
+     - 0
+     - 
+
+``LANES`` stays at 4. Three lanes would need the row-boundary sharing that
+the RTL does not have, and the block closed at four lanes on the frozen
+outline.
+
 Floorplan
 ---------
 
