@@ -10,7 +10,8 @@ interface manual. The outline, every pin and every supply strap are
 tabulated in Ujiji-RSU pins, which is generated from the abstract.
 
 The block passed sign-off run 6, made from a clean checkout of release 1.0
-(commit 6ba1d52). Every figure in these notes comes from that run.
+(commit 6ba1d52). Every figure in these notes comes from that run. What
+changes in release 1.1 is given in `Release 1.1`_.
 
 Views
 -----
@@ -332,3 +333,128 @@ Unchecked
   Testbench, section Surviving mutants.
 - Capture (``scan_en`` 0 with ``scan_mode`` 1) is timed in neither mode,
   and no test patterns have been generated.
+
+Release 1.1
+-----------
+
+Release 1.1 is revision 2 of the block, made as an ECO on the final database
+of release 1.0. It adds the sticky ``STATUS.clamped`` bits, by which
+software can flag the frames whose wobble exceeded the correction range.
+The ports, clocks, resets and port budgets are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.0
+     - release 1.1
+   * - ``ID``
+     - 0x52535501
+     - 0x52535502
+   * - ``STATUS`` bits 30:27
+     - read as 0, writes ignored
+     - ``clamped``, one sticky bit per sensor (bit 27 for sensor 0), cleared
+       by writing 1 with ``wstrb[3]`` at 1 and by ``rst_n``, kept through
+       ``cfg_rst_n`` alone
+
+Software that checks ``ID`` must accept both values if it is to run on
+either release. A write of 1 to every bit of byte 3 of ``STATUS`` now clears
+``clamped`` too. The interface manual, sections Revisions and Registers,
+gives the rules in full, among them how a clamp, a clear and a reset meet.
+
+The change adds ten registers, six on ``clk`` (the four ``clamped`` bits
+and two delay stages of the clamp event) and four on ``cfg_clk`` (the clear
+register grows from two bits to six). The ECO stitches them into the chains
+of their clocks. Chain lengths of release 1.1 are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - length 1.0
+     - length 1.1
+   * - 0
+     - ``clk``
+     - 613
+     - 613
+   * - 1
+     - ``clk``
+     - 613
+     - 613
+   * - 2
+     - ``clk``
+     - 613
+     - 613
+   * - 3
+     - ``clk``
+     - 612
+     - 612
+   * - 4
+     - ``cfg_clk``
+     - 263
+     - 263
+   * - 5
+     - ``clk``
+     - 613
+     - 613
+   * - 6
+     - ``clk``
+     - 613
+     - 613
+   * - 7
+     - ``clk``
+     - 613
+     - 613
+   * - 8
+     - ``clk``
+     - 613
+     - 613
+   * - 9
+     - ``clk``
+     - 613
+     - 613
+   * - 10
+     - ``clk``
+     - 613
+     - 613
+   * - 11
+     - ``clk``
+     - 613
+     - 613
+   * - 12
+     - ``clk``
+     - 612
+     - 612
+   * - 13
+     - ``clk``
+     - 613
+     - 613
+   * - 14
+     - ``clk``
+     - 613
+     - 613
+   * - 15
+     - ``clk``
+     - 613
+     - 613
+
+The lengths of release 1.0 are those of sign-off run 6 (``make signoff`` at
+commit 6ba1d52). The column of release 1.1 repeats them, because the ECO
+run that lengthens the chains has not been made yet.
+
+The timing of release 1.1 is held by the views in ``views/rsu_eco1/``: the
+abstract ``rsu.lef``, the Liberty models ``rsu_ss.lib`` and ``rsu_ff.lib``,
+and the SDCs ``func.sdc``, ``shift.sdc`` and ``capture.sdc``. The port
+slack, insertion delays and other figures that the ECO moves will be given
+here from its sign-off run, and until then every figure in these notes is
+that of release 1.0.
+
+Release 1.1 is judged with ``signoff/rsu_eco1.toml``, whose design
+description ``eco/eco1/design.json`` takes the sources from
+``build/eco1/src/``. ``make eco1-source`` writes that copy from the sources
+of release 1.0 and the patches in ``eco/eco1/``, and must be run before any
+sign-off run of release 1.1. Release 1.0 stays buildable beside it. Its RTL,
+model, testbench, tests and interface manual are unchanged in the
+repository, ``make`` builds its layout in ``build/rsu/``,
+``signoff/rsu.toml`` judges it, and ``views/`` keeps its views.
