@@ -399,7 +399,7 @@ foreach flop $eco_flops {
   lassign [dict get $chains $index] chain_clock members
   set at [lsearch -exact $members $name]
   dict set chains $index [list $chain_clock [linsert $members $at [$flop getName]]]
-  puts "eco: [$flop getName] joins chain $index in front of $name, [expr {$span / 1000.0}] um away"
+  puts "eco: [$flop getName] joins chain $index in front of $name, [expr {double($span) / [$block getDefUnits]}] um away"
 }
 set chain_file [open $reports/scan_chains.txt w]
 dict for {index chain} $chains {
@@ -450,6 +450,21 @@ set antennas [check_antennas -report_file $reports/eco_change_antennas.rpt]
 set opens [wiring_faults]
 write_db $::env(DB_OUT)
 read_extracted $::env(SPEF_OUT)
+
+# what the change added and rerouted, for the run record and the picture
+set dbu [$block getDefUnits]
+set listing [open $reports/eco_change_cells.txt w]
+foreach inst $eco_cells {
+  lassign [$inst getLocation] x y
+  puts $listing [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $listing
+set listing [open $reports/eco_change_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $listing $name
+}
+close $listing
 
 set metrics [open $reports/eco_change.metrics w]
 puts $metrics "cells_added [llength $eco_cells]"
