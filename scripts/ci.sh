@@ -1,5 +1,6 @@
 #!/bin/bash
-# continuous integration: sign-off front end, flow through placement, equivalence, early sign-off, floorplan check
+# continuous integration: sign-off front end, flow through placement, equivalence, early sign-off, floorplan check,
+# and the front end of revision 2
 set -u
 cd "$(dirname "$0")/.."
 
@@ -39,6 +40,11 @@ step own-checks-selftest make own-checks-selftest
 step floorplan-selftest make check-floorplan-selftest
 step equivalence make equivalence
 step early make early
+
+# revision 2: the patched sources, their model and the bench on them
+step eco1-source make eco1-source
+step eco1-model python3 -m pytest -q build/eco1/src/model
+step eco1-front signoff run signoff/rsu_eco1.toml --only lock,design,bench
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
