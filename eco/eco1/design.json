@@ -63,6 +63,9 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": {
+      "RSU_CASES": "\"build/eco1/src/tests/cases/\""
+    },
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
@@ -72,7 +75,8 @@
       "+test=solves",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=clamps"
     ]
   },
   "spec": "build/eco1/src/doc/interface.rst",
