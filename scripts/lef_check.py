@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the abstract of rsu to its die, pin edges and layers, supplies and obstructions."""
+"""Hold the abstract of rsu to its die, pin edges, layers and use, supplies and obstructions."""
 
 import argparse
 import fnmatch
@@ -22,6 +22,8 @@ PIN_RULES = (
     ("cfg_rst_n", "north", {"M5", "M7"}),
     ("scan_*", "north", {"M5", "M7"}),
 )
+# the clock ports must be USE CLOCK in the abstract, though the layout keeps them USE SIGNAL
+CLOCK_PORTS = {"clk", "cfg_clk"}
 SIGNAL_LAYERS = {"M4", "M5", "M6", "M7"}
 COVERED_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 SUPPLY_LAYER = "M9"
@@ -152,17 +154,31 @@ def main():
         faults.append(f"the die starts at ({die.left}, {die.bottom}), the abstract at (0, 0)")
     result("size", faults, f"{die_size[0]:.3f} x {die_size[1]:.3f} um")
 
-    # the same pins as the layout, with their direction and use
+    # the same pins as the layout, with their direction
     faults = [f"{name} missing" for name in sorted(set(layout_pins) - set(macro["pins"]))]
     faults += [f"{name} not in the layout" for name in sorted(set(macro["pins"]) - set(layout_pins))]
     for name, pin in sorted(macro["pins"].items()):
         if name in layout_pins:
-            direction, use = layout_pins[name]
-            if (pin["direction"], pin["use"]) != (direction, use):
-                faults.append(f"{name} {pin['direction']} {pin['use']}, layout {direction} {use}")
+            direction = layout_pins[name][0]
+            if pin["direction"] != direction:
+                faults.append(f"{name} {pin['direction']}, layout {direction}")
             if not pin["shapes"]:
                 faults.append(f"{name} has no shape")
     result("pins:set", faults, f"{len(macro['pins'])} pins, {len(layout_pins)} in the layout")
+
+    # clock ports USE CLOCK, supplies as in the layout, every other pin USE SIGNAL
+    faults = [f"{name} missing" for name in sorted(CLOCK_PORTS - set(macro["pins"]))]
+    for name, pin in sorted(macro["pins"].items()):
+        layout_use = layout_pins.get(name, (None, "SIGNAL"))[1]
+        if name in CLOCK_PORTS:
+            expected = "CLOCK"
+        elif layout_use in ("POWER", "GROUND"):
+            expected = layout_use
+        else:
+            expected = "SIGNAL"
+        if pin["use"] != expected:
+            faults.append(f"{name} USE {pin['use']}, plan {expected}")
+    result("pins:use", faults, f"clock ports {' and '.join(sorted(CLOCK_PORTS))} USE CLOCK, every other signal pin USE SIGNAL")
 
     # signal pins on their edge and layers
     signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}

@@ -1,8 +1,8 @@
 # Deliberate faults for the self-test of the LEF check, made from a good
 # abstract: a die 1 um too high, scan_out[15] left out, s_mv_tvalid on M8,
-# m_pix_tlast 1 um inside the east edge, a VSS shape on M8, M6 obstructed
-# over its pins, M2 open over its upper half and an M3 obstruction past the
-# west edge.
+# m_pix_tlast 1 um inside the east edge, clk USE SIGNAL, rst_n USE CLOCK, a
+# VSS shape on M8, M6 obstructed over its pins, M2 open over its upper half
+# and an M3 obstruction past the west edge.
 
 import re
 import sys
@@ -43,6 +43,16 @@ for number in range(start, end):
         left, bottom, right, top = (float(value) for value in rect.groups()[1:])
         lines[number] = f"{rect[1]}RECT  {left - 1:g} {bottom:g} {right - 1:g} {top:g} ;"
 
+
+def set_use(name, old, new):
+    start, end = pin_range(name)
+    number = lines.index(f"    USE {old} ;", start, end)
+    lines[number] = f"    USE {new} ;"
+
+
+set_use("clk", "CLOCK", "SIGNAL")
+set_use("rst_n", "SIGNAL", "CLOCK")
+
 start, end = pin_range("VSS")
 port = next(number for number in range(start, end) if lines[number].strip() == "PORT")
 lines[port + 1:port + 1] = ["      LAYER M8 ;", "        RECT  10 0.12 11 144 ;", "      LAYER M9 ;"]
@@ -57,4 +67,4 @@ start, end = obstruction_range("M3")
 lines[start + 1:start + 1] = ["     RECT  -2 10 0 20 ;"]
 
 Path(target).write_text("\n".join(lines))
-print(f"make_bad: eight faults written to {target}")
+print(f"make_bad: ten faults written to {target}")
