@@ -16,6 +16,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
@@ -51,6 +55,20 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# capture runs on the tester's clocks of shift, and every port keeps the
+# shift budget; the reset ports are held inactive there, as in shift
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "s_tile_*", "s_mv_*", "m_pix_*", "pass_in*", "pass_out*", "s_axil_*", "rst_n", "cfg_rst_n"]
+modes = ["capture"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 # the committed hand-off views, each written by make views
 [[rebuilt]]
 committed = "views/rsu.lef"
@@ -71,3 +89,7 @@ built = "build/rsu/views/func.sdc"
 [[rebuilt]]
 committed = "views/shift.sdc"
 built = "build/rsu/views/shift.sdc"
+
+[[rebuilt]]
+committed = "views/capture.sdc"
+built = "build/rsu/views/capture.sdc"
