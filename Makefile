@@ -108,53 +108,57 @@ $(OUT)/final.gds: $(OUT)/final.def scripts/gds_merge.py
 
 # hand-off views: abstract, timing models and parasitics at SS and FF, each
 # corner in a session of its own, netlist, GDS, the slice report and the
-# constraints of both modes with their port budgets resolved to delays
+# constraints of every mode with their port budgets resolved to delays
+MODES := func shift capture
 VIEWS := $(OUT)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef _ss.lib _ff.lib _ss.spef _ff.spef .v .gds _slices.rpt) \
-	$(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+view_files = $(addprefix $(1)/$(DESIGN),.lef _ss.lib _ff.lib _ss.spef _ff.spef .v .gds _slices.rpt) \
+	$(foreach mode,$(MODES),$(1)/$(mode).sdc)
+VIEW_FILES := $(call view_files,$(VIEWS))
 views: $(VIEW_FILES)
-$(VIEWS):
-	mkdir -p $@
-$(VIEWS)/$(DESIGN).lef: $(OUT)/final.odb flow/abstract.tcl $(SETTINGS)/common.tcl | $(VIEWS)
-	DB_IN=$< VIEWS=$(VIEWS) $(call pnr_stage,flow/abstract.tcl,$(LOGS)/8_views_lef.log)
-$(OUT)/model.sdc: constraints/func.sdc
-	grep -v set_driving_cell $< > $@
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(OUT)/final.odb $(OUT)/model.sdc flow/views.tcl \
-		$(SETTINGS)/common.tcl $(SETTINGS)/route.tcl | $(VIEWS)
-	DB_IN=$< VIEWS=$(VIEWS) CORNER=$* SDC=$(OUT)/model.sdc $(call pnr_stage,flow/views.tcl,$(LOGS)/8_views_$*.log)
-$(VIEWS)/$(DESIGN).v: $(OUT)/final.v | $(VIEWS)
-	cp $< $@
-$(VIEWS)/$(DESIGN).gds: $(OUT)/final.gds | $(VIEWS)
-	cp $< $@
-$(VIEWS)/$(DESIGN)_slices.rpt: $(OUT)/final.odb flow/slices.tcl $(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl \
-		$(SETTINGS)/place.tcl | $(VIEWS)
-	SLICE_DB=$< SLICE_REPORT=$@ $(call pnr_stage,flow/slices.tcl,$(LOGS)/8_views_slices.log)
 
-# mean clock arrival at the registers of the final layout, one file a mode
-# and corner (arrival_func_ss.txt)
-arrival_part = $(word $(1),$(subst _, ,$*))
-.SECONDARY: $(foreach mode,func shift,$(foreach corner,ss ff,$(OUT)/arrival_$(mode)_$(corner).txt))
-$(OUT)/arrival_%.txt: $(OUT)/final.odb $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef constraints/func.sdc \
-		constraints/shift.sdc scripts/clock_arrival.tcl $(SETTINGS)/common.tcl
-	MODE=$(call arrival_part,1) CORNER=$(call arrival_part,2) SDC=constraints/$(call arrival_part,1).sdc \
-		SPEF=$(VIEWS)/$(DESIGN)_$(call arrival_part,2).spef SETTINGS=$(SETTINGS) DB_IN=$< ARRIVAL=$@ \
-		$(call pnr_stage,scripts/clock_arrival.tcl,$(LOGS)/8_views_arrival_$*.log)
-$(VIEWS)/%.sdc: constraints/%.sdc $(OUT)/arrival_%_ss.txt $(OUT)/arrival_%_ff.txt scripts/handoff_sdc.tcl | $(VIEWS)
-	SDC_IN=$< ARRIVAL_SS=$(word 2,$^) ARRIVAL_FF=$(word 3,$^) DB_NAME=build/$(DESIGN)/final.odb SDC_OUT=$@ \
+# mean clock arrival at the registers of a final layout, one file a mode and
+# corner (arrival_func_ss.txt): $(call arrival_rule,LAYOUT,VIEWS,LOGS,MODE,CORNER)
+define arrival_rule
+$(1)/arrival_$(4)_$(5).txt: $(1)/final.odb $(2)/$(DESIGN)_$(5).spef constraints/$(4).sdc scripts/clock_arrival.tcl \
+		$(SETTINGS)/common.tcl
+	MODE=$(4) CORNER=$(5) SDC=constraints/$(4).sdc SPEF=$(2)/$(DESIGN)_$(5).spef SETTINGS=$(SETTINGS) DB_IN=$$< \
+		ARRIVAL=$$@ $(call pnr_stage,scripts/clock_arrival.tcl,$(3)/8_views_arrival_$(4)_$(5).log)
+endef
+
+# The views of the final layout in LAYOUT (final.odb, final.v, final.gds),
+# for the release and for an ECO: $(call view_rules,LAYOUT,VIEWS,LOGS).
+# flow/views.tcl names build/rsu/final.odb in the stamp of each timing model,
+# so the stamp is set to the database that was read.
+define view_rules
+$(2):
+	mkdir -p $$@
+$(2)/$(DESIGN).lef: $(1)/final.odb flow/abstract.tcl $(SETTINGS)/common.tcl | $(2) $(3)
+	DB_IN=$$< VIEWS=$(2) $(call pnr_stage,flow/abstract.tcl,$(3)/8_views_lef.log)
+$(1)/model.sdc: constraints/func.sdc
+	grep -v set_driving_cell $$< > $$@
+$(2)/$(DESIGN)_%.lib $(2)/$(DESIGN)_%.spef: $(1)/final.odb $(1)/model.sdc flow/views.tcl \
+		$(SETTINGS)/common.tcl $(SETTINGS)/route.tcl | $(2) $(3)
+	DB_IN=$$< VIEWS=$(2) CORNER=$$* SDC=$(1)/model.sdc $(call pnr_stage,flow/views.tcl,$(3)/8_views_$$*.log)
+	sed -i '1s|from build/$(DESIGN)/final.odb|from $(1)/final.odb|' $(2)/$(DESIGN)_$$*.lib
+$(2)/$(DESIGN).v: $(1)/final.v | $(2)
+	cp $$< $$@
+$(2)/$(DESIGN).gds: $(1)/final.gds | $(2)
+	cp $$< $$@
+$(2)/$(DESIGN)_slices.rpt: $(1)/final.odb flow/slices.tcl $(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl \
+		$(SETTINGS)/place.tcl | $(2) $(3)
+	SLICE_DB=$$< SLICE_REPORT=$$@ $(call pnr_stage,flow/slices.tcl,$(3)/8_views_slices.log)
+$(foreach mode,$(MODES),$(foreach corner,ss ff,$(eval $(call arrival_rule,$(1),$(2),$(3),$(mode),$(corner)))))
+$(2)/%.sdc: constraints/%.sdc $(1)/arrival_%_ss.txt $(1)/arrival_%_ff.txt scripts/handoff_sdc.tcl | $(2)
+	SDC_IN=$$< ARRIVAL_SS=$$(word 2,$$^) ARRIVAL_FF=$$(word 3,$$^) DB_NAME=$(1)/final.odb SDC_OUT=$$@ \
 		tclsh scripts/handoff_sdc.tcl
+endef
+$(eval $(call view_rules,$(OUT),$(VIEWS),$(LOGS)))
 
 # checks of the abstract and the timing models, the pin tables of the
 # integration notes, the picture of the floorplan classes
 include scripts/views.mk
 include scripts/doc.mk
 include scripts/pictures.mk
-
-# the whole sign-off on the final layout
-# the whole sign-off: the command on the final layout, then the project's own
-# checks on the final netlist and database; both run, and either fails it
-signoff: $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES)
-	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) -k own-signoff || status=1; exit $$status
 
 own-signoff: $(OUT)/final.v $(OUT)/final.def
 	status=0; \
@@ -164,13 +168,17 @@ own-signoff: $(OUT)/final.v $(OUT)/final.def
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) -k lef-check liberty-check lef-check-selftest liberty-check-selftest || status=1; exit $$status
 
-# four-state run from power-up: no control output unknown after reset
+# four-state run from power-up: no control output unknown after reset;
+# $(call xcheck_run,RTL_FILES,TESTBENCH_FOLDER,FOLDER)
+define xcheck_run
+	rm -rf $(3) && mkdir -p $(3)
+	printf '%s\n' $(1) $(2)/models/*.sv $(2)/rsu_xcheck_tb.sv > $(3)/files.f
+	$(call four_state_sim,$(3)/files.f,rsu_xcheck_tb,$(3)/sim.log); status=$$?; \
+		tail -2 $(3)/sim.log; [ $$status -eq 0 ] && [ "$$(tail -1 $(3)/sim.log)" = "BENCH PASS" ]
+endef
 XCHECK := $(OUT)/xcheck
 xcheck: $(RTL_FILES) tb/rsu_xcheck_tb.sv
-	rm -rf $(XCHECK) && mkdir -p $(XCHECK)
-	printf '%s\n' $(RTL_FILES) tb/models/*.sv tb/rsu_xcheck_tb.sv > $(XCHECK)/files.f
-	$(call four_state_sim,$(XCHECK)/files.f,rsu_xcheck_tb,$(XCHECK)/sim.log); status=$$?; \
-		tail -2 $(XCHECK)/sim.log; [ $$status -eq 0 ] && [ "$$(tail -1 $(XCHECK)/sim.log)" = "BENCH PASS" ]
+	$(call xcheck_run,$(RTL_FILES),tb,$(XCHECK))
 
 # the product unit against the operator, for every form of product in the RTL
 PRODUCT := $(OUT)/product
@@ -198,15 +206,32 @@ include scripts/checks.mk
 # the worst paths of each class from a sign-off output, for the run record
 include scripts/paths.mk
 
-# ECO 1: patched sources, the ECO stages on the final database
+# ECO 1: patched sources, the ECO stages on the final database, its views
+# and own checks
 include eco/eco1.mk
+include eco/eco1_views.mk
 
-# floorplan and scan targets on the placed design
+# the whole sign-off of release 1.0 and of the ECO on it: the command on each
+# final layout, then the project's own checks on each; all run, and any
+# failure fails it. SIGNOFF_FLAGS may add --release or --record.
+SIGNOFF_FLAGS ?=
+signoff: $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES) $(ECO1)/final.def $(ECO1)/final.gds $(ECO1)/1_synth.v \
+		$(call view_files,$(ECO1_VIEWS))
+	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-signoff || status=1; \
+	$(SIGNOFF) run signoff/rsu_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-signoff-eco1 || status=1; exit $$status
+
+# floorplan and scan targets on the placed design:
+# $(call check_floorplan,DEF,FLOORPLAN_METRICS,REPORT,LOG)
+define check_floorplan
+	DEF=$(1) SETTINGS=$(SETTINGS) FLOORPLAN_METRICS=$(2) REPORT=$(3) \
+		$(OPENROAD) -no_splash -no_init -exit scripts/check_floorplan.tcl > $(4) 2>&1; \
+		status=$$?; cat $(3); exit $$status
+endef
 CHECK_DEF ?= $(OUT)/3_place.def
 check-floorplan: $(CHECK_DEF)
-	DEF=$(CHECK_DEF) SETTINGS=$(SETTINGS) FLOORPLAN_METRICS=$(REPORTS)/2_floorplan.metrics REPORT=$(REPORTS)/check_floorplan.rpt \
-		$(OPENROAD) -no_splash -no_init -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
-		status=$$?; cat $(REPORTS)/check_floorplan.rpt; exit $$status
+	$(call check_floorplan,$(CHECK_DEF),$(REPORTS)/2_floorplan.metrics,$(REPORTS)/check_floorplan.rpt,$(LOGS)/check_floorplan.log)
 
 # the check must fail on a placed design with known faults, and on settings
 # whose frozen core differs from the layout
@@ -254,11 +279,12 @@ picture-final: $(OUT)/final.def
 		|| { tail -20 $(LOGS)/picture_final.log; exit 1; }
 
 # the small pictures that doc/ and the README show
-images: picture picture-final picture-plan
+images: picture picture-final picture-plan picture-eco1
 	convert $(REPORTS)/3_place.png -resize 480x doc/images/rsu_placed.png
 	convert $(REPORTS)/3_place_congestion.png -resize 700x doc/images/rsu_placed_congestion.png
 	convert $(REPORTS)/final.png -resize 480x doc/images/rsu_routed.png
 	cp $(REPORTS)/final_plan.png doc/images/rsu_plan.png
+	convert $(ECO1_REPORTS)/eco1.png -resize 640x -define png:exclude-chunks=date,time doc/images/rsu_eco1.png
 
 clean:
 	rm -rf $(OUT)

@@ -10,11 +10,11 @@ SLICE_MIN_PCT := 95
 
 $(SCAN_CHAINS): $(OUT)/3_place.odb
 
-# shift simulation of a netlist into a folder: $(call shift_simulation,NETLIST,FOLDER)
+# shift simulation of a netlist into a folder: $(call shift_simulation,NETLIST,FOLDER,CHAINS)
 define shift_simulation
 	$(if $(gate_sim),,$(error the shift simulation needs gate_sim from the tool include))
 	rm -rf $(2) && mkdir -p $(2)
-	python3 scripts/scan_shift.py prepare --netlist $(1) --chains $(SCAN_CHAINS) \
+	python3 scripts/scan_shift.py prepare --netlist $(1) --chains $(3) \
 		--cells $(PLATFORM)/verilog/stdcell --models $(SHIFT_MODELS) --bench tb/scan_shift_tb.sv \
 		--seed $(SHIFT_SEED) --out $(2)
 	$(call gate_sim,$(2)/files.f,scan_shift_tb,$(2)/sim.log); echo $$? > $(2)/sim.status
@@ -28,14 +28,18 @@ slice_verdict = awk -v limit=$(SLICE_MIN_PCT) '/^slice rule:/ { share = 100.0 * 
 	printf "slice-rule: %s, %.2f%% within tolerance, at least %s%% needed\n", verdict, share, limit; \
 	exit (verdict == "FAIL") }' $(1)
 
-# every chain shifted from scan_in to scan_out
+# every chain shifted from scan_in to scan_out: $(call scan_shift,NETLIST,FOLDER,CHAINS,REPORT)
+define scan_shift
+	$(call shift_simulation,$(1),$(2),$(3))
+	python3 scripts/scan_shift.py report --out $(2) --report $(4)
+endef
 scan-shift: $(NETLIST) $(SCAN_CHAINS) | $(REPORTS)
-	$(call shift_simulation,$(NETLIST),$(OUT)/scan_shift)
-	python3 scripts/scan_shift.py report --out $(OUT)/scan_shift --report $(REPORTS)/scan_shift.rpt
+	$(call scan_shift,$(NETLIST),$(OUT)/scan_shift,$(SCAN_CHAINS),$(REPORTS)/scan_shift.rpt)
 
-# SLVT share of the netlist
+# SLVT share of the netlist: $(call vt_share,NETLIST,REPORT)
+vt_share = python3 scripts/vt_share.py $(1) --max-pct $(SLVT_MAX_PCT) --report $(2)
 vt-share: $(NETLIST) | $(REPORTS)
-	python3 scripts/vt_share.py $(NETLIST) --max-pct $(SLVT_MAX_PCT) --report $(REPORTS)/vt_share.rpt
+	$(call vt_share,$(NETLIST),$(REPORTS)/vt_share.rpt)
 
 # slice rule on any database: make slice-rule DB=path
 slice-rule: slices
@@ -51,7 +55,7 @@ scan-shift-selftest: $(OUT)/3_place.v $(SCAN_CHAINS)
 	rm -rf $(BAD_SCAN) && mkdir -p $(BAD_SCAN)
 	python3 tests/cases/bad_scan/make_bad.py --netlist $(OUT)/3_place.v --chains $(SCAN_CHAINS) \
 		--out $(BAD_SCAN)/3_place.v
-	$(call shift_simulation,$(BAD_SCAN)/3_place.v,$(BAD_SCAN)/run)
+	$(call shift_simulation,$(BAD_SCAN)/3_place.v,$(BAD_SCAN)/run,$(SCAN_CHAINS))
 	if python3 scripts/scan_shift.py report --out $(BAD_SCAN)/run --report $(BAD_SCAN)/scan_shift.rpt \
 		> /dev/null; then echo "scan-shift passed a faulty netlist"; exit 1; fi
 	grep -v '^#' tests/cases/bad_scan/expected.txt | while read -r expected; do \
@@ -81,12 +85,16 @@ slice-rule-selftest: $(OUT)/3_place.def | $(LOGS)
 
 own-checks-selftest: scan-shift-selftest vt-share-selftest slice-rule-selftest port-paths-selftest
 
-# R10: no path from an input port to an output port, on any DEF
+# R10: no path from an input port to an output port, on any DEF:
+# $(call port_paths,DEF,REPORT,LOG)
+define port_paths
+	DEF=$(1) SDC=constraints/func.sdc SETTINGS=$(SETTINGS) REPORT=$(2) \
+		$(OPENROAD) -no_splash -no_init -exit scripts/port_paths.tcl > $(3) 2>&1; \
+		status=$$?; tail -1 $(3); exit $$status
+endef
 PORT_DEF ?= $(OUT)/3_place.def
 port-paths: $(PORT_DEF) | $(REPORTS)
-	DEF=$(PORT_DEF) SDC=constraints/func.sdc SETTINGS=$(SETTINGS) REPORT=$(REPORTS)/port_paths.rpt \
-		$(OPENROAD) -no_splash -no_init -exit scripts/port_paths.tcl > $(LOGS)/port_paths.log 2>&1; \
-		status=$$?; tail -1 $(LOGS)/port_paths.log; exit $$status
+	$(call port_paths,$(PORT_DEF),$(REPORTS)/port_paths.rpt,$(LOGS)/port_paths.log)
 
 # the check must fail on a netlist whose ready follows its valid
 port-paths-selftest: | $(REPORTS) $(LOGS)

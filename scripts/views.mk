@@ -1,56 +1,66 @@
 STA ?= sta
 
-.PHONY: liberty-check liberty-check-selftest lef-check lef-check-selftest
-
-# flat timing of the ports on the final database, one corner a session
-LIBERTY_CHECK := $(OUT)/liberty_check
-$(LIBERTY_CHECK)/model.sdc: $(VIEWS)/func.sdc
-	mkdir -p $(LIBERTY_CHECK)
-	grep -v set_driving_cell $< > $@
-$(LIBERTY_CHECK)/flat_%.txt: $(OUT)/final.odb $(VIEWS)/$(DESIGN)_%.spef $(LIBERTY_CHECK)/model.sdc \
-		scripts/liberty_flat.tcl scripts/port_timing.tcl $(SETTINGS)/common.tcl
-	CORNER=$* SETTINGS=$(SETTINGS) DB_IN=$< SPEF=$(VIEWS)/$(DESIGN)_$*.spef SDC=$(LIBERTY_CHECK)/model.sdc FIGURES=$@ \
-		$(call pnr_stage,scripts/liberty_flat.tcl,$(LOGS)/liberty_flat_$*.log)
-LIBERTY_FLAT := $(LIBERTY_CHECK)/flat_ss.txt $(LIBERTY_CHECK)/flat_ff.txt
+.PHONY: liberty-check liberty-check-selftest liberty-check-record lef-check lef-check-selftest
 
 # the models rsu_ss.lib and rsu_ff.lib of a folder in a wrapper against flat
-# timing: $(call liberty_check,MODELS,FOLDER,TABLE,RUN)
+# timing: $(call liberty_check,MODELS,FOLDER,TABLE,RUN,FLAT)
 liberty_check = SETTINGS=$(SETTINGS) MODEL_SS=$(1)/$(DESIGN)_ss.lib MODEL_FF=$(1)/$(DESIGN)_ff.lib \
-	FLAT_SS=$(LIBERTY_CHECK)/flat_ss.txt FLAT_FF=$(LIBERTY_CHECK)/flat_ff.txt SDC=$(LIBERTY_CHECK)/model.sdc \
+	FLAT_SS=$(5)/flat_ss.txt FLAT_FF=$(5)/flat_ff.txt SDC=$(5)/model.sdc \
 	WORK=$(2) TABLE=$(3) RUN="$(4)" $(STA) -no_splash -exit scripts/liberty_check.tcl > $(2)/liberty_check.log 2>&1
+liberty_run = make $(1) at commit $$$$(git describe --always --dirty)
 
-# the table goes to runs/
-LIBERTY_TABLE ?= runs/liberty_check.rst
-LIBERTY_RUN = make liberty-check at commit $$(git describe --always --dirty)
-liberty-check: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(LIBERTY_FLAT) scripts/liberty_check.tcl
-	$(call liberty_check,$(VIEWS),$(LIBERTY_CHECK),$(LIBERTY_TABLE),$(LIBERTY_RUN)); \
-		status=$$?; tail -1 $(LIBERTY_CHECK)/liberty_check.log; exit $$status
+# The abstract and the timing models of the views of a final layout in
+# LAYOUT, each held to that layout, and their self-tests, for the release
+# and for an ECO: $(call view_check_rules,SUFFIX,LAYOUT,VIEWS,REPORTS,LOGS).
+# Each self-test builds faulty views from the good ones and expects its check
+# to fail on them, with the faults named in the report.
+define view_check_rules
+# flat timing of the ports on the final database, one corner a session
+$(2)/liberty_check/model.sdc: $(3)/func.sdc
+	mkdir -p $$(@D)
+	grep -v set_driving_cell $$< > $$@
+$(2)/liberty_check/flat_%.txt: $(2)/final.odb $(3)/$(DESIGN)_%.spef $(2)/liberty_check/model.sdc \
+		scripts/liberty_flat.tcl scripts/port_timing.tcl $(SETTINGS)/common.tcl | $(5)
+	CORNER=$$* SETTINGS=$(SETTINGS) DB_IN=$$< SPEF=$(3)/$(DESIGN)_$$*.spef SDC=$(2)/liberty_check/model.sdc FIGURES=$$@ \
+		$(call pnr_stage,scripts/liberty_flat.tcl,$(5)/liberty_flat_$$*.log)
+
+liberty-check$(1): $(3)/$(DESIGN)_ss.lib $(3)/$(DESIGN)_ff.lib $(2)/liberty_check/flat_ss.txt \
+		$(2)/liberty_check/flat_ff.txt scripts/liberty_check.tcl | $(4)
+	$(call liberty_check,$(3),$(2)/liberty_check,$(4)/liberty_check.rst,$(call liberty_run,liberty-check$(1)),$(2)/liberty_check); \
+		status=$$$$?; tail -1 $(2)/liberty_check/liberty_check.log; exit $$$$status
 
 # the check must fail on a fast model taken from the slow corner and on a
 # slow model with one arc moved
-BAD_LIBERTY := $(OUT)/bad_liberty
-liberty-check-selftest: $(VIEWS)/$(DESIGN)_ss.lib $(LIBERTY_FLAT) scripts/liberty_check.tcl
-	rm -rf $(BAD_LIBERTY) && mkdir -p $(BAD_LIBERTY)
-	python3 tests/cases/bad_liberty/make_bad.py $(VIEWS)/$(DESIGN)_ss.lib $(BAD_LIBERTY)
-	if $(call liberty_check,$(BAD_LIBERTY),$(BAD_LIBERTY),$(BAD_LIBERTY)/liberty_check.rst,make liberty-check-selftest); \
+liberty-check-selftest$(1): $(3)/$(DESIGN)_ss.lib $(2)/liberty_check/flat_ss.txt $(2)/liberty_check/flat_ff.txt \
+		scripts/liberty_check.tcl
+	rm -rf $(2)/bad_liberty && mkdir -p $(2)/bad_liberty
+	python3 tests/cases/bad_liberty/make_bad.py $(3)/$(DESIGN)_ss.lib $(2)/bad_liberty
+	if $(call liberty_check,$(2)/bad_liberty,$(2)/bad_liberty,$(2)/bad_liberty/liberty_check.rst,make liberty-check-selftest$(1),$(2)/liberty_check); \
 		then echo "liberty-check passed faulty models"; exit 1; fi
 	grep -v '^#' tests/cases/bad_liberty/expected.txt | while read -r expected; do \
-		grep -Eq "$$expected" $(BAD_LIBERTY)/liberty_check.rst || { echo "not reported: $$expected"; exit 1; }; \
+		grep -Eq "$$$$expected" $(2)/bad_liberty/liberty_check.rst || { echo "not reported: $$$$expected"; exit 1; }; \
 	done
-	tail -1 $(BAD_LIBERTY)/liberty_check.log
+	tail -1 $(2)/bad_liberty/liberty_check.log
 
 # the abstract against the die of the final DEF and the pin plan
-lef-check: $(VIEWS)/$(DESIGN).lef $(OUT)/final.def scripts/lef_check.py | $(REPORTS)
-	$(PYTHON) scripts/lef_check.py $< --def $(OUT)/final.def --report $(REPORTS)/lef_check.rpt
+lef-check$(1): $(3)/$(DESIGN).lef $(2)/final.def scripts/lef_check.py | $(4)
+	$(PYTHON) scripts/lef_check.py $$< --def $(2)/final.def --report $(4)/lef_check.rpt
 
 # the check must fail on an abstract with known faults
-BAD_LEF := $(OUT)/bad_lef
-lef-check-selftest: $(VIEWS)/$(DESIGN).lef $(OUT)/final.def scripts/lef_check.py
-	rm -rf $(BAD_LEF) && mkdir -p $(BAD_LEF)
-	python3 tests/cases/bad_lef/make_bad.py $< $(BAD_LEF)/$(DESIGN).lef
-	if $(PYTHON) scripts/lef_check.py $(BAD_LEF)/$(DESIGN).lef --def $(OUT)/final.def --report $(BAD_LEF)/lef_check.rpt \
-		> /dev/null; then echo "lef-check passed a faulty abstract"; exit 1; fi
+lef-check-selftest$(1): $(3)/$(DESIGN).lef $(2)/final.def scripts/lef_check.py
+	rm -rf $(2)/bad_lef && mkdir -p $(2)/bad_lef
+	python3 tests/cases/bad_lef/make_bad.py $$< $(2)/bad_lef/$(DESIGN).lef
+	if $(PYTHON) scripts/lef_check.py $(2)/bad_lef/$(DESIGN).lef --def $(2)/final.def \
+		--report $(2)/bad_lef/lef_check.rpt > /dev/null; then echo "lef-check passed a faulty abstract"; exit 1; fi
 	grep -v '^#' tests/cases/bad_lef/expected.txt | while read -r expected; do \
-		grep -Eq "$$expected" $(BAD_LEF)/lef_check.rpt || { echo "not reported: $$expected"; exit 1; }; \
+		grep -Eq "$$$$expected" $(2)/bad_lef/lef_check.rpt || { echo "not reported: $$$$expected"; exit 1; }; \
 	done
-	tail -1 $(BAD_LEF)/lef_check.rpt
+	tail -1 $(2)/bad_lef/lef_check.rpt
+endef
+$(eval $(call view_check_rules,,$(OUT),$(VIEWS),$(REPORTS),$(LOGS)))
+
+# The table of the Liberty check stays in the build, so that a sign-off
+# leaves the checkout clean. This target runs the check and copies the table
+# to the run records, for a deliberate commit.
+liberty-check-record: liberty-check
+	cp $(REPORTS)/liberty_check.rst runs/liberty_check.rst
