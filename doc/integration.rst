@@ -30,7 +30,8 @@ Views
      - Outline, pins and obstructions over the whole outline on M1 to M9,
        which leave each pin shape free by the layer's spacing, so the SoC
        reaches every pin from the die edge and no SoC wiring crosses the
-       block on those layers.
+       block on those layers. ``clk`` and ``cfg_clk`` are ``USE CLOCK``,
+       every other signal pin ``USE SIGNAL``.
    * - Liberty, SS and FF
      - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) in the
        functional mode, with ``scan_en`` and ``scan_mode`` at 0. They were
@@ -44,8 +45,8 @@ Views
      - Final Verilog netlist with the scan chains stitched. It holds the
        logic cells and the macros, without taps and fillers.
    * - hand-off SDC
-     - One file for each mode, ``func`` and ``shift``, with the port budgets
-       as numbers (see `Port budgets`_).
+     - One file for each mode, ``func``, ``shift`` and ``capture``, with the
+       port budgets as numbers (see `Port budgets`_).
    * - slice report
      - Distance of the 1,544 slot registers from their slots, by group,
        among them both pass-through stages in their columns at the west and
@@ -309,6 +310,15 @@ the polarity of each chain follows from the netlist. In the shift mode
 setup had +2.04 ns of slack at SS, and hold had +4.9 ps at FF in both modes
 (sign-off run 6).
 
+Capture (``scan_en`` 0 with ``scan_mode`` 1) is timed as a mode of its own,
+``capture``, at the tester's 200 MHz on both clocks with the uncertainty and
+on-chip variation of shift. The tester must hold both reset ports inactive
+in capture as in shift, because through ``scan_mode`` they reach every
+domain and the ready outputs directly. On the layout of release 1.0
+capture has +2.04 ns of setup slack at SS and +4.9 ps of hold slack at FF
+(sign-off run 9, ``signoff run signoff/rsu.toml --only
+rebuilt,sdc,constrained,exceptions,slack --record``).
+
 Estimates
 ---------
 
@@ -331,8 +341,7 @@ Unchecked
 - Only the static IR drop was computed, for the block alone.
 - Two mutants of the sign-off's draw survive, for the reasons given in
   Testbench, section Surviving mutants.
-- Capture (``scan_en`` 0 with ``scan_mode`` 1) is timed in neither mode,
-  and no test patterns have been generated.
+- No test patterns have been generated.
 
 Release 1.1
 -----------
@@ -393,15 +402,15 @@ of their clocks. Chain lengths of release 1.1 are given in the table below.
    * - 4
      - ``cfg_clk``
      - 263
-     - 263
+     - 267
    * - 5
      - ``clk``
      - 613
-     - 613
+     - 617
    * - 6
      - ``clk``
      - 613
-     - 613
+     - 615
    * - 7
      - ``clk``
      - 613
@@ -440,15 +449,20 @@ of their clocks. Chain lengths of release 1.1 are given in the table below.
      - 613
 
 The lengths of release 1.0 are those of sign-off run 6 (``make signoff`` at
-commit 6ba1d52). The column of release 1.1 repeats them, because the ECO
-run that lengthens the chains has not been made yet.
+commit 6ba1d52), those of release 1.1 are those that the ECO stage stitched
+and the shift simulation of its final netlist traced. Chains 4, 5 and 6
+grow by 4, 4 and 2 flops, and the other 13 keep their lengths.
 
-The timing of release 1.1 is held by the views in ``views/rsu_eco1/``: the
-abstract ``rsu.lef``, the Liberty models ``rsu_ss.lib`` and ``rsu_ff.lib``,
-and the SDCs ``func.sdc``, ``shift.sdc`` and ``capture.sdc``. The port
-slack, insertion delays and other figures that the ECO moves will be given
-here from its sign-off run, and until then every figure in these notes is
-that of release 1.0.
+The ports, their pins and layers, the outline and the placement of every
+cell of release 1.0 are unchanged, and the hand-off views of release 1.1
+are in ``views/rsu_eco1/``: the abstract ``rsu.lef``, the Liberty models
+``rsu_ss.lib`` and ``rsu_ff.lib``, and the SDCs ``func.sdc``, ``shift.sdc``
+and ``capture.sdc``. The new sinks on the clock trees move the mean clock
+arrival at the registers, from which the hand-off SDCs count the budgets,
+by at most 0.4 ps: ``cfg_clk`` from 251.2 to 251.6 ps at SS and from 146.1
+to 146.3 ps at FF, and ``clk`` from 134.4 to 134.5 ps at FF. The timing
+models of release 1.1 agree with its flat timing within 5 ps at every port
+(``make own-signoff-eco1``). No other port figure moves.
 
 Release 1.1 is judged with ``signoff/rsu_eco1.toml``, whose design
 description ``eco/eco1/design.json`` takes the sources from

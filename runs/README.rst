@@ -113,8 +113,43 @@ taps; the macros add 7,174 um2.
      - 8,593.5
      - ``closure.rst``
 
+   * - ECO 1, first placement of the new cells, flow timing
+     - 4425be7 (before it was committed)
+     - ECO routed
+     - -43.8 (``s_tile_tready``)
+     - 
+     - +0.6
+     - 0
+     - 0
+     - 58,353 (21 repair cells)
+     - 
+     - ``eco1.rst``
+   * - sign-off run 8, ECO 1, ``rsu_eco1 --record``, SIGNOFF PASS
+     - f78371c
+     - ECO to GDS, sign-off
+     - 0 (worst +23.7)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 58,334
+     - 8,603.0
+     - ``eco1.rst``
+   * - sign-off run 9, ``rsu --only rebuilt,sdc,constrained,exceptions,slack --record``, capture added, PASS of those checks
+     - f78371c (layout of 6ba1d52)
+     - sign-off
+     - 0 (worst +23.7)
+     - 0
+     - +4.9
+     - 
+     - 
+     - 58,261
+     - 8,593.5
+     - ``eco1.rst``
+
 From sign-off run 1 on, WNS and hold come from the sign-off command with
 extracted parasitics and propagated clocks, and DRC is the sign-off deck's
-count beyond a stock block's. ``signoff.csv`` holds the main figures of run
-4, written by ``signoff run signoff/rsu.toml --record``; the record
-check of runs 5 to 7 compared their figures with them.
+count beyond a stock block's. ``signoff.csv`` holds the main figures of ``rsu`` from run 4, written by
+``signoff run signoff/rsu.toml --record``, with those of the timing checks
+renewed by run 9 for the capture mode, and the figures of ``rsu_eco1`` from
+run 8. The record check of runs 5 to 7 compared their figures with run 4's.

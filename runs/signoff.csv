@@ -4,12 +4,26 @@ rsu,cell_area_um2,8593.5
 rsu,core_area_um2,27534.7
 rsu,die_area_um2,30535.6
 rsu,excepted_endpoints,8
-rsu,exceptions,10
+rsu,exceptions,14
 rsu,hold_slack_ns,0.004876
 rsu,max_delays_ns,3
 rsu,period_ns,1
 rsu,power_mw,69.9777
 rsu,setup_slack_ns,0.023666
 rsu,synth_cells,49083
-rsu,timed_endpoints,40165
+rsu,timed_endpoints,60245
 rsu,wire_length_um,413200
+rsu_eco1,bench_samples_per_lane_cycle,1
+rsu_eco1,cell_area_um2,8603.03
+rsu_eco1,core_area_um2,27534.7
+rsu_eco1,die_area_um2,30535.6
+rsu_eco1,excepted_endpoints,8
+rsu_eco1,exceptions,14
+rsu_eco1,hold_slack_ns,0.001502
+rsu_eco1,max_delays_ns,3
+rsu_eco1,period_ns,1
+rsu_eco1,power_mw,69.9902
+rsu_eco1,setup_slack_ns,0.023666
+rsu_eco1,synth_cells,50047
+rsu_eco1,timed_endpoints,60305
+rsu_eco1,wire_length_um,414099

@@ -18,83 +18,103 @@ pass-through registers in their west and east columns. Marks outside the
 die show the signal pins by group and side. `doc/images/rsu_routed.png`
 shows the routed block.
 
+## Releases
+
+| release | commit | what it is | sign-off |
+|---|---|---|---|
+| 1.0 | 6ba1d52 | revision 1, the block as first signed off | sign-off runs 6 and 7, SIGNOFF PASS |
+| 1.1 | the commit of sign-off run 10 in `runs/README.rst` | revision 2 (`STATUS.clamped`, `ID` 0x52535502), an ECO on the final database of 1.0; the release 1.0 layout is rebuilt beside it, with a capture mode, `USE CLOCK` on the clock pins and the findings below | sign-off runs 8 and 9; release run of both levels: sign-off run 10 |
+
+No tag is kept: each release is named by its commit. A checkout of the
+release 1.1 commit builds both: `make` builds the layout of release 1.0
+in `build/rsu/`, unchanged from commit 6ba1d52, and `make eco1-final`
+applies the ECO to it in `build/eco1/` (see below).
+
 ## Targets and results
 
-The block is **signed off** as release 1.0 (commit 6ba1d52). Sign-off run
-6, `make signoff` from a clean checkout of that commit with an empty build
-folder, rebuilt the layout, gave SIGNOFF PASS with 30 checks passed (lock,
-rebuilt views and the record of `runs/signoff.csv` among them), and the
-project's own checks passed on the same layout. Run 7, `signoff run
-signoff/rsu.toml --release` on the same checkout, passed too. The figures
-below are run 6's. Paths and power through the SRAMs rest on their
-typical-only views and are estimates.
+Revision 2 passed sign-off run 8 (`signoff run signoff/rsu_eco1.toml
+--record`, SIGNOFF PASS, 30 checks passed) and `make own-signoff-eco1`, and
+release 1.0 with its new capture mode passed sign-off run 9 (`--only
+rebuilt,sdc,constrained,exceptions,slack --record`) on the layout that run 6
+signed off. The release run of both levels from a clean checkout is sign-off
+run 10 (`runs/README.rst`). The figures below are run 6's for release 1.0,
+run 9's for its capture mode and run 8's for release 1.1. Paths and power
+through the SRAMs rest on their typical-only views and are estimates.
 
-| target | specification | measured | source |
+| target | specification | release 1.0 (`rsu`) | release 1.1 (`rsu_eco1`) |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, func, 1.0 GHz | 0 or better | +23.7 ps | sign-off run 6 |
-| hold at FF, func and shift | 0 or better | +4.9 ps | sign-off run 6 |
-| shift at 200 MHz, setup at SS | 0 or better | +2.04 ns | sign-off run 6 |
-| throughput | 1.0 sample per lane per cycle | 1.000 | bench `+test=workload` |
-| standard cells | about 50,000 | 58,261 placed, 49,083 synthesized, `LANES` 4 | sign-off run 6 |
-| utilization at the floorplan | 53% at RTL freeze | 52.95% at the freeze, 54.27% after the product change, on the frozen outline | `make floorplan` |
-| outline, die area | about 1.5 wide by 1 high; die at most 30,536 um2 | core 203.148 x 135.54 um, die 211.788 x 144.18 um (30,536 um2) | sign-off run 6 |
-| SLVT share | at most 28% | 0% | `make own-signoff` |
-| slice placement, routed | 95% within 1 um | 100% (1,544 of 1,544) | `make own-signoff` |
-| static IR drop per rail at SS | within 3% | 2.46% (15.5 mV, VSS), supplies over the M9 pins | sign-off run 6 |
-| pins, layers, signals on M1 to M7 | as specified | met | `make check-floorplan`, `make lef-check`, sign-off routing |
-| DRC, LVS | no error beyond a stock block's | 0 | sign-off run 6 |
-| equivalence with the RTL | proved | 9,584 of 9,584 registers proved, no point left to random cycles | sign-off run 6 |
-| scan | 16 chains, never mixing clocks | 16 chains, every bit shifted | `make own-signoff` |
-| register slices at every stream and AXI4-Lite channel | no input-to-output path | none in func | `make port-paths` on the final DEF |
+| setup at SS 0.63 V 100 C, func, 1.0 GHz | 0 or better | +23.7 ps | +23.7 ps |
+| hold at FF, func, shift and capture | 0 or better | +4.9 ps | +1.5 ps |
+| shift and capture at 200 MHz, setup at SS | 0 or better | +2.04 ns | +2.04 ns |
+| throughput | 1.0 sample per lane per cycle | 1.000 | 1.000 |
+| standard cells | planned size 58,261 at `LANES` 4 (plan, section Size) | 58,261 placed, 49,083 synthesized | 58,334 placed, 73 added by the ECO |
+| outline, die area | about 1.5 wide by 1 high; die at most 30,536 um2 | 211.788 x 144.18 um (30,536 um2) | unchanged |
+| SLVT share | at most 28% | 0% | 0% |
+| slice placement, routed | 95% within 1 um | 100% (1,544 of 1,544) | 100% |
+| static IR drop per rail at SS | within 3% | 2.46% (15.5 mV, VSS), supplies over the M9 pins | 2.46% (15.5 mV, VSS) |
+| power at the workload, estimate | | 69.98 mW, 53.8 mW of it the SRAMs' | 69.99 mW |
+| DRC, LVS | no error beyond a stock block's | 0 | 0 |
+| equivalence with the RTL | proved | 9,584 of 9,584 registers | 9,594 of 9,594 registers of the patched RTL |
+| scan | 16 chains, never mixing clocks | 16 chains, every bit shifted | 16 chains, 10 flops added, every bit shifted |
+| register slices at every stream and AXI4-Lite channel | no input-to-output path | none in func | none in func |
+| ECO: cells added, removed, moved; nets rerouted | from the netlist change: 73, 0, 0; at most 173 | | 73, 0, 0; 171 |
 
-Power at the workload is 70.0 mW, of which 53.8 mW is the SRAMs'. Run
-records and the table of runs are in `runs/`, the sign-off summary of run 6
-in `runs/excerpts/signoff_run6.txt`, and the worst paths of each class in
+Run records and the table of runs are in `runs/`: `runs/closure.rst` for
+release 1.0, `runs/eco1.rst` for the ECO, the sign-off summary of run 6 in
+`runs/excerpts/signoff_run6.txt`, and the worst paths of each class in
 `runs/excerpts/paths_classes.txt`.
 
-## Release 1.0
+## Hand-off
 
-Release 1.0 is commit 6ba1d52 (tag `v1.0`). It holds the RTL, testbench,
-constraints, flow, sign-off configuration and documents from which
-sign-off runs 6 and 7 were made, and the hand-off LEF, Liberty models at SS
-and FF and SDCs of both modes in `views/`, which the sign-off holds equal
-to the ones that `make views` rebuilds. GDS, netlist, SPEF and the slice
-report are built by `make views` into `build/rsu/views/`. The integration
-notes (`doc/integration.rst`) and the pin tables (`doc/pins.rst`) go with
-the views. The commits after release 1.0 add run records, four DRC draws
-and the date keeper of the build (`scripts/keep_dates.py`); none changes
-the layout or the views.
+`views/` holds the LEF, the Liberty models at SS and FF and the SDCs of
+the three modes of release 1.0, and `views/rsu_eco1/` those of release
+1.1; the sign-off holds each equal to the one that `make views` or `make
+views-eco1` rebuilds. GDS, netlist, SPEF and the slice report are built
+into `build/rsu/views/` and `build/eco1/views/`. The integration notes
+(`doc/integration.rst`) give the views, the pins and what changes for an
+integrator from 1.0 to 1.1, with the pin tables in `doc/pins.rst`. The
+interface manual of revision 2 is the patch `eco/eco1/interface.patch`,
+which `make eco1-source` applies to `build/eco1/src/doc/interface.rst`.
 
-Known limits of the release:
+Found in the review of release 1.0 and fixed in release 1.1: the clock pins
+were `USE SIGNAL` in the abstract; capture in scan mode was timed in no
+mode; the plan gave about 50,000 cells as the planned size; `make signoff`
+rewrote the committed table of the timing-model check; and the README
+named a tag that the repository did not hold.
+
+Known limits of both releases:
 
 - The SRAMs have typical-only views, so every path and the power through
   an SRAM are estimates, timed with a 10% derate.
 - The IR drop is that of the block alone, fed over its M9 strap pins; the
   SoC's bump map and its share of the 3% are not known here.
-- The sign-off DRC judges a draw of 66 of the die's 330 windows. Eight
-  draws on the final GDS passed (`runs/closure.rst`); the report names no
-  window, and windows outside every draw are unjudged.
+- The sign-off DRC judges a draw of 66 of the die's 330 windows. For
+  release 1.0 eight draws on the final GDS passed (`runs/closure.rst`), for
+  release 1.1 the default draw; windows outside every draw are unjudged.
 - The hand-off SDC states `-max` budgets from the SS clock arrival and
   `-min` budgets from the FF one, so it serves setup at SS and hold at FF.
-- Capture in scan mode (`scan_en` 0 with `scan_mode` 1) is timed in
-  neither mode, and no test patterns exist.
+- In capture the tester must hold both resets inactive, so no pattern can
+  test the reset logic; with the resets free, seven paths from a reset port
+  through the reset to a ready output miss the port budgets by up to
+  359 ps. No test patterns exist.
 
 ## Status
 
 Closed: the interface manual and the plan, the bit-exact reference model,
-the whole RTL at full size (frozen at commit 5abc34c, with the products
-written out afterwards at commit b152e5c), the self-checking testbench
-(nine runs, 99.0% of lines and 96.9% of branches), constraints for both
-modes, the flow from synthesis to GDS with scan, slices, clock tree,
-routing and a scripted ECO stage, the hand-off views with their checks,
-and sign-off.
+the whole RTL at full size, the self-checking testbench, constraints for
+func, shift and capture, the flow from synthesis to GDS with scan, slices,
+clock tree, routing and a scripted ECO stage, the hand-off views with their
+checks, sign-off of release 1.0, and ECO 1 (revision 2) with its own
+patches, ECO script, layout stage, views and sign-off.
 
 Open, and listed where they stand:
 
-- DRC windows outside the eight draws are unjudged.
+- DRC windows outside the draws are unjudged.
 - The IR drop counts the block alone, without the SoC's bump map.
-- Two mutants of the sign-off's draw survive (29 of 30 and 19 of 20 caught
-  in sign-off run 6), with reasons in `tb/README.rst`.
+- Mutants that survive, with reasons in `tb/README.rst`: two in revision 1
+  (29 of 30 and 19 of 20 caught in sign-off run 6), and in revision 2 the
+  same two and the core reset of `clamp_delay`, which only a reset shorter
+  than the interface manual allows would show.
 - `signoff/pending` is empty.
 
 ## Building and testing
@@ -108,18 +128,28 @@ signoff/rsu.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement, the floorplan check, the scan shift simulation, the
 SLVT count, the slice rule and the port-to-port path check with their
 self-tests on faulty inputs, the equivalence check of the placed netlist
-and the early sign-off checks on the placed DEF.
+and the early sign-off checks on the placed DEF. For revision 2 it applies
+the patches (`make eco1-source`), runs the patched model's tests and
+`signoff run signoff/rsu_eco1.toml --only lock,design,bench`.
 
-`make` builds the GDS from the RTL; `make views` writes the hand-off views
-(GDS, LEF, Liberty at SS and FF, SPEF, netlist, SDC and the slice report)
-to `build/rsu/views/`; `make signoff` rebuilds what changed, runs the
-sign-off command and then the project's own checks, the abstract and
-timing-model checks among them. `make path-excerpts RUN='sign-off run N'`
-writes the worst paths of each class from the last sign-off output. Every stage writes its database
-under `build/rsu/` and reruns only when the content of its inputs changes:
-`scripts/keep_dates.py` gives each tracked file whose content is the same
-as at the last make the date that it had then, from `build/dates.json`, so
-a new checkout beside a kept build folder rebuilds only what changed.
+`make` builds the GDS of release 1.0 from the RTL; `make views` writes its
+hand-off views (GDS, LEF, Liberty at SS and FF, SPEF, netlist, SDC of each
+mode and the slice report) to `build/rsu/views/`. `make eco1-final` runs
+the ECO on that final database: the ECO script `eco/eco1/netlist.tcl` in
+the stage `flow/eco_change.tcl`, the base repair round, the final netlist
+and the GDS in `build/eco1/`, with a database after each step in
+`build/eco1/steps/`; `make views-eco1` writes its views. `make signoff`
+rebuilds what changed and runs, for each level, the sign-off command and
+then the project's own checks (`own-signoff`, `own-signoff-eco1`), the
+abstract and timing-model checks among them; `SIGNOFF_FLAGS=--release`
+adds the release bars. `make path-excerpts RUN='sign-off run N'` writes
+the worst paths of each class from the last sign-off output, and `make
+liberty-check-record` copies the timing-model table to `runs/`. Every
+stage writes its database under `build/` and reruns only when the content
+of its inputs changes: `scripts/keep_dates.py` gives each tracked file
+whose content is the same as at the last make the date that it had then,
+from `build/dates.json`, so a new checkout beside a kept build folder
+rebuilds only what changed.
 
 The project needs the `signoff` command, which is the sign-off of record,
 OpenROAD and KLayout with the ASAP7 platform of OpenROAD-flow-scripts,
@@ -135,11 +165,12 @@ and roles are listed in `tools/README.rst`.
 | `tb/` | testbench, simulation models, four-state check, scan shift bench, product unit test |
 | `model/` | bit-exact reference model and its tests |
 | `tests/` | generator of the bench's cases, generated cases, faulty inputs |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `constraints/` | `func.sdc`, `shift.sdc` and `capture.sdc` |
 | `flow/` | one script per stage and the settings by stage |
 | `tools/` | the tool include, the synthesis script, the router's hooks, tool versions |
 | `scripts/` | CI, own checks, hand-off SDC, view checks, path classes, GDS merge, pictures, pin tables |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of both releases, locked limits, open items |
+| `eco/` | ECO 1: patches of RTL, model, testbench and interface manual, the ECO script, its make rules |
 | `doc/` | plan, interface manual, integration notes, pin tables, design review |
-| `views/` | committed hand-off LEF, Liberty models and SDCs, generated by `make views` |
+| `views/` | committed hand-off LEF, Liberty models and SDCs of release 1.0, generated by `make views`, and of release 1.1 in `views/rsu_eco1/` (`make views-eco1`) |
 | `runs/` | table of runs, run records, report excerpts |
