@@ -10,8 +10,10 @@ interface manual. The outline, every pin and every supply strap are
 tabulated in Ujiji-RSU pins, which is generated from the abstract.
 
 The block passed sign-off run 6, made from a clean checkout of release 1.0
-(commit 6ba1d52). Every figure in these notes comes from that run. What
-changes in release 1.1 is given in `Release 1.1`_.
+(commit 6ba1d52). Every figure in these notes comes from that run unless it
+names another. Release 1.1 (commit 6bad4b5) passed sign-off run 10, made from a
+clean checkout of that commit, at both levels, and what changes in it is
+given in `Release 1.1`_.
 
 Views
 -----

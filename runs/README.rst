@@ -114,7 +114,7 @@ taps; the macros add 7,174 um2.
      - ``closure.rst``
 
    * - ECO 1, first placement of the new cells, flow timing
-     - 4425be7 (before it was committed)
+     - before 4425be7
      - ECO routed
      - -43.8 (``s_tile_tready``)
      - 
@@ -125,7 +125,7 @@ taps; the macros add 7,174 um2.
      - 
      - ``eco1.rst``
    * - sign-off run 8, ECO 1, ``rsu_eco1 --record``, SIGNOFF PASS
-     - f78371c
+     - b774204
      - ECO to GDS, sign-off
      - 0 (worst +23.7)
      - 0
@@ -136,7 +136,7 @@ taps; the macros add 7,174 um2.
      - 8,603.0
      - ``eco1.rst``
    * - sign-off run 9, ``rsu --only rebuilt,sdc,constrained,exceptions,slack --record``, capture added, PASS of those checks
-     - f78371c (layout of 6ba1d52)
+     - 3012b4b (layout of 6ba1d52)
      - sign-off
      - 0 (worst +23.7)
      - 0
@@ -145,6 +145,29 @@ taps; the macros add 7,174 um2.
      - 
      - 58,261
      - 8,593.5
+     - ``eco1.rst``
+
+   * - sign-off run 10, clean checkout, ``make signoff SIGNOFF_FLAGS=--release``, ``rsu``, SIGNOFF PASS
+     - 6bad4b5 (release 1.1)
+     - GDS, sign-off, own checks
+     - 0 (worst +23.7)
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 58,261
+     - 8,593.5
+     - ``closure.rst``, ``eco1.rst``
+   * - sign-off run 10, ``rsu_eco1``, SIGNOFF PASS
+     - 6bad4b5 (release 1.1)
+     - ECO to GDS, sign-off, own checks
+     - 0 (worst +23.7)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 58,334
+     - 8,603.0
      - ``eco1.rst``
 
 From sign-off run 1 on, WNS and hold come from the sign-off command with

@@ -150,10 +150,12 @@ Before and after
 ----------------
 
 Sign-off run 8 (``signoff run signoff/rsu_eco1.toml --record`` on the
-ECO's layout, commit f78371c) gave SIGNOFF PASS with 30 checks passed and
+ECO's layout, commit b774204) gave SIGNOFF PASS with 30 checks passed and
 recorded the figures of ``rsu_eco1`` in ``runs/signoff.csv``. Release 1.0's
 figures are those of sign-off run 6, and its capture mode those of sign-off
-run 9 (``--only rebuilt,sdc,constrained,exceptions,slack --record``).
+run 9 (``--only rebuilt,sdc,constrained,exceptions,slack --record``, commit
+3012b4b). Both logs are excerpted in ``runs/excerpts/signoff_run8.txt`` and
+``signoff_run9.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +214,19 @@ checks prove the ECO's final netlist against the patched RTL (rtl) and
 against the synthesis of the patched RTL (equiv), each register by register,
 with scan held in functional mode, and the frozen check holds ports, pins,
 pin order, outline and the placement of every start cell.
+
+Release run
+-----------
+
+Sign-off run 10 made release 1.1 from a clean checkout of commit 6bad4b5 with an
+empty build folder: ``make signoff SIGNOFF_FLAGS=--release`` rebuilt release
+1.0 from the RTL, applied the ECO to its final database, wrote the views of
+both and ran the sign-off command with the release bars and the own checks
+on each. ``rsu`` gave SIGNOFF PASS with 30 checks passed and ``rsu_eco1``
+SIGNOFF PASS with 31 checks passed, the record of both against
+``runs/signoff.csv`` and the rebuilt views among them, and every own check
+passed. The ECO's figures equal those of run 8 above
+(``runs/excerpts/signoff_run10.txt``).
 
 Not checked or open
 -------------------

@@ -23,7 +23,7 @@ shows the routed block.
 | release | commit | what it is | sign-off |
 |---|---|---|---|
 | 1.0 | 6ba1d52 | revision 1, the block as first signed off | sign-off runs 6 and 7, SIGNOFF PASS |
-| 1.1 | the commit of sign-off run 10 in `runs/README.rst` | revision 2 (`STATUS.clamped`, `ID` 0x52535502), an ECO on the final database of 1.0; the release 1.0 layout is rebuilt beside it, with a capture mode, `USE CLOCK` on the clock pins and the findings below | sign-off runs 8 and 9; release run of both levels: sign-off run 10 |
+| 1.1 | 6bad4b5 | revision 2 (`STATUS.clamped`, `ID` 0x52535502), an ECO on the final database of 1.0; the release 1.0 layout is rebuilt beside it, with a capture mode, `USE CLOCK` on the clock pins and the findings below | sign-off run 10, SIGNOFF PASS with the release bars for `rsu` and `rsu_eco1` |
 
 No tag is kept: each release is named by its commit. A checkout of the
 release 1.1 commit builds both: `make` builds the layout of release 1.0
@@ -32,14 +32,16 @@ applies the ECO to it in `build/eco1/` (see below).
 
 ## Targets and results
 
-Revision 2 passed sign-off run 8 (`signoff run signoff/rsu_eco1.toml
---record`, SIGNOFF PASS, 30 checks passed) and `make own-signoff-eco1`, and
-release 1.0 with its new capture mode passed sign-off run 9 (`--only
-rebuilt,sdc,constrained,exceptions,slack --record`) on the layout that run 6
-signed off. The release run of both levels from a clean checkout is sign-off
-run 10 (`runs/README.rst`). The figures below are run 6's for release 1.0,
-run 9's for its capture mode and run 8's for release 1.1. Paths and power
-through the SRAMs rest on their typical-only views and are estimates.
+Both levels are **signed off** at commit 6bad4b5, release 1.1. Sign-off run
+10, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that
+commit with an empty build folder, rebuilt the layout of release 1.0 and the
+ECO on it, and gave SIGNOFF PASS with the release bars for `rsu` (30 checks
+passed) and for `rsu_eco1` (31 checks passed), among them the
+lock, the rebuilt views, the goals and the record of `runs/signoff.csv`.
+The project's own checks passed on both layouts, and the checkout was left
+unmodified. The figures below are run 10's, equal to those of runs 6, 8 and
+9. Paths and power through the SRAMs rest on their typical-only views and
+are estimates.
 
 | target | specification | release 1.0 (`rsu`) | release 1.1 (`rsu_eco1`) |
 |---|---|---|---|
@@ -60,8 +62,8 @@ through the SRAMs rest on their typical-only views and are estimates.
 | ECO: cells added, removed, moved; nets rerouted | from the netlist change: 73, 0, 0; at most 173 | | 73, 0, 0; 171 |
 
 Run records and the table of runs are in `runs/`: `runs/closure.rst` for
-release 1.0, `runs/eco1.rst` for the ECO, the sign-off summary of run 6 in
-`runs/excerpts/signoff_run6.txt`, and the worst paths of each class in
+release 1.0, `runs/eco1.rst` for the ECO, the sign-off log of run 10 in
+`runs/excerpts/signoff_run10.txt`, and the worst paths of each class in
 `runs/excerpts/paths_classes.txt`.
 
 ## Hand-off
