@@ -560,3 +560,139 @@ core period. Port registers, with both pass-through stages, are balanced to
 within a few picoseconds of their mean, inside the sign-off's port-skew
 window. The SDC is read again after the tree, so that the port budgets
 count from the propagated mean arrival.
+
+Spare cells
+-----------
+
+Revision 2 goes to tape-out with islands of spare cells, so that a later
+change can be made in the metal and via layers alone. The islands are added
+to the final layout of release 1.1, where every start cell, net and tree
+stays in place, and fill gives way to them.
+
+Each island holds the cells below, all in RVT. A spare stays unused for
+most of the product's life and only leaks, and RVT leaks about a seventh of
+what LVT does at SS (23.7 nW an island against 162 nW, averaged over the
+input states in the kit's SS views). The threshold voltage is a base layer,
+so a spare can't be swapped later. The drives are the smallest that the
+flow allows (the ``xp`` cells are barred), except the inverters and the
+buffer at x2, so that a spare can drive a wire across its island's reach or
+serve as a delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area (um2)
+     - use
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 0.729
+     - the scan flop of the design, so that a new register can join a chain
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 0.117
+     - inversion, drive
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+     - logic
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+     - logic
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - 0.117
+     - and-or logic, muxing with an inverter
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - 0.117
+     - or-and logic
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 0.175
+     - compares, parity
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 0.073
+     - drive, hold delay
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 0.044
+     - holds every input of the island at 0
+   * - island
+     - 13
+     - 1.720
+     -
+
+Every input of a spare, the flops' ``CLK``, ``D``, ``SI`` and ``SE``
+included, is on the island's tie net, which only its own tie cell drives.
+Outputs are left open. No spare is on a scan chain or a clock tree, and
+spares and tie nets are marked dont_touch, so that no repair takes them.
+
+Islands are placed by where the registers sit, because a fix most often
+adds or changes a register and the logic beside it. Every register must lie
+within 20 um of an island, measured from the register's cell origin to the
+centre of the island's cells (Manhattan). No island stands in a macro's
+halo, which has no rows, in the alignment slot block, in a resampler stage
+column or in a pass-through column. Each of these keep-outs is the box of
+its slotted registers.
+
+The islands are chosen from the layout. Candidate points lie on a 2 um grid
+over the core, outside the keep-outs, and each must have twice an island's
+width (13 um of rows) free within 4 um across and 1.62 um up and down. A
+greedy cover then takes the candidate that reaches the most registers not yet
+reached, first within 16 um, so that packing the island up to 4 um off its
+point keeps the 20 um. On release 1.1 this gives 70 islands and leaves 41
+registers in the middle of the east pass-through column, which the knot
+memory walls in from the west. Islands placed against both ends of that
+column, at 19 um, reach them. The cells of an island take the free sites
+nearest its point, in rows within 2 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - islands
+     - 73
+   * - spare cells, tie cells
+     - 876, 73
+   * - spare flops
+     - 146
+   * - area of the islands
+     - 125.6 um2, 1.46% of the 8,603.0 um2 of standard cells
+   * - leakage of the islands at SS
+     - 1.7 uW
+   * - worst distance from a register to an island
+     - 19.20 um (``u_pass.east_q[136]``)
+   * - islands by the unit with most registers nearest to them
+     - resampler 28, tile buffer 9, binning 8, solver 8, pass-through 7,
+       row interpolator 4, knot memory 3, smoother 2, register file 2,
+       none 2
+
+The figures come from the spare stage (``make spare-final``) on the final
+database of release 1.1. The spare check holds the layout to the mix, the
+island count, the ties and the reach.
+
+Taking a spare
+~~~~~~~~~~~~~~
+
+A change in metal takes the nearest island's cells. At each input that the
+change uses, the tie net's M1 to M2 via and its M2 stub to the pin are
+removed, so the pin leaves the tie net while the island's other spares stay
+tied. The new wires run on M2 to M7 with vias V1 to V6, the layers that the
+router uses for signals. No cell, fill or well changes, and the cells' own
+M1 stays as drawn.
+
+A spare flop takes its ``CLK`` from the nearest leaf net of its clock tree,
+with a wire from the leaf's nearest branch point, so that the tree's buffers
+stay as they are and the flop's arrival is that of its neighbours. It joins
+the scan chain of its clock in front of the chain's nearest flop: that
+flop's ``SI`` net moves to the spare's ``SI``, the spare's ``QN`` drives the
+freed ``SI``, and ``SE`` joins the chain's enable net. ``SDFHx1`` gives only
+``QN``, so the chain's inversion count changes by one, and the chain listing
+and the shift check are renewed. A flop that no change needs stays tied.
+The ECO stage of revision 2 (``flow/eco_change.tcl``) joins new flops to
+leaves and chains in this way.
