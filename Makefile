@@ -211,6 +211,9 @@ include scripts/paths.mk
 include eco/eco1.mk
 include eco/eco1_views.mk
 
+# spare cells on the release 1.1 database: release 1.2
+include eco/spare.mk
+
 # the whole sign-off of release 1.0 and of the ECO on it: the command on each
 # final layout, then the project's own checks on each; all run, and any
 # failure fails it. SIGNOFF_FLAGS may add --release or --record.
