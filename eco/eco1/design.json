@@ -76,7 +76,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=registers",
-      "+test=clamps"
+      "+test=clamps",
+      "+test=clear_reset"
     ]
   },
   "spec": "build/eco1/src/doc/interface.rst",
