@@ -14,8 +14,11 @@ PYTHON ?= python3
 include tools/tools.mk
 
 # A tracked file keeps the date of its content from the last make, so a new
-# checkout beside a kept build folder rebuilds only what changed.
+# checkout beside a kept build folder rebuilds only what changed. A dry run
+# leaves dates and the record alone.
+ifeq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
 KEEP_DATES := $(shell $(PYTHON) scripts/keep_dates.py $(BUILD)/dates.json)
+endif
 
 # libraries of the equivalence check: the slow views and the SRAMs
 EQ_LIBS := $(foreach vt,R L,$(foreach group,AO_$(vt)VT_SS_nldm_211120 INVBUF_$(vt)VT_SS_nldm_220122 \
@@ -26,7 +29,7 @@ EQ_LIBS := $(foreach vt,R L,$(foreach group,AO_$(vt)VT_SS_nldm_211120 INVBUF_$(v
 SETTINGS := flow/settings
 STAGE_ENV = REPORTS=$(REPORTS) SDC=constraints/func.sdc
 
-.PHONY: own-signoff xcheck product-test picture-final all synth floorplan place cts route eco final gds views signoff check-floorplan check-floorplan-selftest \
+.PHONY: signoff-dry-check own-signoff xcheck product-test picture-final all synth floorplan place cts route eco final gds views signoff check-floorplan check-floorplan-selftest \
 	slices congestion equivalence equivalence-final early picture images clean
 all: gds
 
@@ -213,17 +216,45 @@ include eco/eco1_views.mk
 
 # spare cells on the release 1.1 database: release 1.2
 include eco/spare.mk
+include eco/spare_views.mk
+-include eco/spare_checks.mk
 
-# the whole sign-off of release 1.0 and of the ECO on it: the command on each
-# final layout, then the project's own checks on each; all run, and any
-# failure fails it. SIGNOFF_FLAGS may add --release or --record.
+# The whole sign-off of release 1.0, of the ECO on it and of the spare-cell
+# layout: the command on each final layout, then the project's own checks on
+# each. All run, and any failure fails it. SIGNOFF_FLAGS may add --release or
+# --record. Only the lines that start make again hold $(MAKE), so that a dry
+# run (make -n signoff) runs no sign-off. The failures are collected in a
+# file, because each line runs in a shell of its own.
 SIGNOFF_FLAGS ?=
+SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 signoff: $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES) $(ECO1)/final.def $(ECO1)/final.gds $(ECO1)/1_synth.v \
-		$(call view_files,$(ECO1_VIEWS))
-	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-signoff || status=1; \
-	$(SIGNOFF) run signoff/rsu_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-signoff-eco1 || status=1; exit $$status
+		$(call view_files,$(ECO1_VIEWS)) $(SPARE)/final.def $(SPARE)/final.gds $(call view_files,$(SPARE_VIEWS))
+	rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || echo $(DESIGN) >> $(SIGNOFF_FAILED)
+	$(MAKE) -k own-signoff || echo own-signoff >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/rsu_eco1.toml $(SIGNOFF_FLAGS) || echo rsu_eco1 >> $(SIGNOFF_FAILED)
+	$(MAKE) -k own-signoff-eco1 || echo own-signoff-eco1 >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/rsu_spare.toml $(SIGNOFF_FLAGS) || echo rsu_spare >> $(SIGNOFF_FAILED)
+	$(MAKE) -k own-signoff-spare || echo own-signoff-spare >> $(SIGNOFF_FAILED)
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+
+# A dry run of the sign-off must run nothing and change nothing. The command
+# is replaced by one that leaves a mark, and the tracked files, their dates
+# and the date record must stay as they were. DRY_TREE may name another
+# checkout, to see the check fail on a faulty makefile.
+DRY_TREE ?= .
+DRY := $(abspath $(BUILD))/dry
+signoff-dry-check:
+	rm -rf $(DRY) && mkdir -p $(DRY)
+	cd $(DRY_TREE) && git ls-files -z | xargs -0 stat -c '%n %Y' > $(DRY)/before.txt; \
+		{ git status --porcelain; md5sum build/dates.json 2>/dev/null || echo no date record; } >> $(DRY)/before.txt
+	$(MAKE) -C $(DRY_TREE) -n signoff SIGNOFF='touch $(DRY)/ran;' > $(DRY)/make.log 2>&1; echo $$? > $(DRY)/status
+	cd $(DRY_TREE) && git ls-files -z | xargs -0 stat -c '%n %Y' > $(DRY)/after.txt; \
+		{ git status --porcelain; md5sum build/dates.json 2>/dev/null || echo no date record; } >> $(DRY)/after.txt
+	test ! -e $(DRY)/ran || { echo "signoff-dry-check: make -n signoff ran the sign-off command"; exit 1; }
+	cmp -s $(DRY)/before.txt $(DRY)/after.txt || { echo "signoff-dry-check: make -n signoff changed the checkout"; \
+		diff $(DRY)/before.txt $(DRY)/after.txt | head; exit 1; }
+	echo "signoff-dry-check: make -n signoff ran nothing (exit $$(cat $(DRY)/status)), $$(grep -c 'run signoff/' $(DRY)/make.log) sign-off lines printed"
 
 # floorplan and scan targets on the placed design:
 # $(call check_floorplan,DEF,FLOORPLAN_METRICS,REPORT,LOG)

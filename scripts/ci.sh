@@ -1,6 +1,6 @@
 #!/bin/bash
 # continuous integration: sign-off front end, flow through placement, equivalence, early sign-off, floorplan check,
-# and the front end of revision 2
+# the front end of revision 2 and of its spare-cell layout, and a dry run of the sign-off target
 set -u
 cd "$(dirname "$0")/.."
 
@@ -45,6 +45,10 @@ step early make early
 step eco1-source make eco1-source
 step eco1-model python3 -m pytest -q build/eco1/src/model
 step eco1-front signoff run signoff/rsu_eco1.toml --only lock,design,bench
+
+# release 1.2, the spare-cell layout of revision 2, and the dry run of make signoff
+step spare-front signoff run signoff/rsu_spare.toml --only lock,design,bench
+step signoff-dry-run make signoff-dry-check
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
