@@ -648,7 +648,11 @@ point keeps the 20 um. On release 1.1 this gives 70 islands and leaves 41
 registers in the middle of the east pass-through column, which the knot
 memory walls in from the west. Islands placed against both ends of that
 column, at 19 um, reach them. The cells of an island take the free sites
-nearest its point, in rows within 2 um.
+nearest its point, in rows within 2 um. A site is clear where no signal wire
+or via of the start layout lands on M2 within one site of it, and a cell
+takes the nearest clear site if one lies within 3 um. Over a spare on a
+clear site the router reaches the pins without moving a neighbour, and so
+can a later metal change. Of the 653,576 free sites, 370,400 are clear.
 
 .. list-table::
    :header-rows: 1
@@ -665,11 +669,13 @@ nearest its point, in rows within 2 um.
      - 125.6 um2, 1.46% of the 8,603.0 um2 of standard cells
    * - leakage of the islands at SS
      - 1.7 uW
+   * - spare and tie cells on clear sites
+     - 735 of 949
    * - worst distance from a register to an island
-     - 19.20 um (``u_pass.east_q[136]``)
+     - 19.17 um (``u_pass.east_q[136]``)
    * - islands by the unit with most registers nearest to them
-     - resampler 28, tile buffer 9, binning 8, solver 8, pass-through 7,
-       row interpolator 4, knot memory 3, smoother 2, register file 2,
+     - resampler 28, tile buffer 9, solver 8, binning 7, pass-through 7,
+       row interpolator 4, knot memory 4, smoother 2, register file 2,
        none 2
 
 The figures come from the spare stage (``make spare-final``) on the final

@@ -106,36 +106,101 @@ foreach keepout $keepouts {
     }
   }
 }
-set free {}
-dict for {y segments} $rows {
-  set spans {}
-  set cells [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]
-  foreach segment [lsort -integer -index 0 $segments] {
-    lassign $segment low high orient
-    set cursor $low
-    foreach cell $cells {
-      lassign $cell x0 x1
-      if {$x1 <= $low || $x0 >= $high} continue
-      set x0 [expr {max($low, $low + (($x0 - $low) / $site) * $site)}]
-      if {$x0 > $cursor} {
-        lappend spans [list $cursor $x0]
+
+# free spans of each row, on the site grid, between the intervals given
+proc span_map {blocked} {
+  global rows site
+  set map {}
+  dict for {y segments} $rows {
+    set spans {}
+    set cells [lsort -integer -index 0 [expr {[dict exists $blocked $y] ? [dict get $blocked $y] : {}}]]
+    foreach segment [lsort -integer -index 0 $segments] {
+      lassign $segment low high orient
+      set cursor $low
+      foreach cell $cells {
+        lassign $cell x0 x1
+        if {$x1 <= $low || $x0 >= $high} continue
+        set x0 [expr {max($low, $low + (($x0 - $low) / $site) * $site)}]
+        if {$x0 > $cursor} {
+          lappend spans [list $cursor $x0]
+        }
+        set x1 [expr {$low + (($x1 - $low + $site - 1) / $site) * $site}]
+        set cursor [expr {max($cursor, $x1)}]
       }
-      set x1 [expr {$low + (($x1 - $low + $site - 1) / $site) * $site}]
-      set cursor [expr {max($cursor, $x1)}]
+      if {$high > $cursor} {
+        lappend spans [list $cursor $high]
+      }
     }
-    if {$high > $cursor} {
-      lappend spans [list $cursor $high]
+    dict set map $y $spans
+  }
+  return $map
+}
+set free [span_map $taken]
+
+# Free sites with no signal wire or via landing on M2 over them are clear,
+# and the spares take those first. A spare's pins are reached from M2, and
+# where a neighbour's wire runs over them the router must move it, now and
+# in a later metal change.
+set wired $taken
+proc mark_wired {x0 y0 x1 y1} {
+  global rows height
+  for {set y [expr {$y0 - ($y0 % $height)}]} {$y <= $y1} {incr y $height} {
+    if {[dict exists $rows $y]} {
+      dict lappend ::wired $y [list $x0 $x1]
     }
   }
-  dict set free $y $spans
 }
+set access [um $spare_access_margin]
+set decoder [odb::dbWireDecoder]
+set covered 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+  $decoder begin $wire
+  set layer ""
+  set last ""
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif {$step == $odb::dbWireDecoder_POINT || $step == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$step == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {$layer eq "M2" && $last ne ""} {
+        lassign $last ax ay
+        lassign $point bx by
+        mark_wired [expr {min($ax, $bx) - $access}] [expr {min($ay, $by)}] [expr {max($ax, $bx) + $access}] [expr {max($ay, $by)}]
+        incr covered
+      }
+      set last $point
+    } elseif {$step == $odb::dbWireDecoder_TECH_VIA || $step == $odb::dbWireDecoder_VIA} {
+      set via [expr {$step == $odb::dbWireDecoder_TECH_VIA ? [[$decoder getTechVia] getName] : [[$decoder getVia] getName]}]
+      if {$last ne "" && [regexp {^VIA(12|23)} $via]} {
+        lassign $last ax ay
+        mark_wired [expr {$ax - $access}] $ay [expr {$ax + $access}] $ay
+        incr covered
+      }
+      set layer [[$decoder getLayer] getName]
+    } elseif {$step == $odb::dbWireDecoder_RECT && $layer eq "M2" && $last ne ""} {
+      lassign [$decoder getRect] rx0 ry0 rx1 ry1
+      lassign $last ax ay
+      mark_wired [expr {$ax + $rx0 - $access}] [expr {$ay + $ry0}] [expr {$ax + $rx1 + $access}] [expr {$ay + $ry1}]
+    }
+  }
+}
+set clear [span_map $wired]
+unset wired
 set free_sites 0
 dict for {y spans} $free {
   foreach span $spans {
     incr free_sites [expr {([lindex $span 1] - [lindex $span 0]) / $site}]
   }
 }
-puts "spares: [dict size $rows] rows, $free_sites free sites outside the keep-outs"
+set clear_sites 0
+dict for {y spans} $clear {
+  foreach span $spans {
+    incr clear_sites [expr {([lindex $span 1] - [lindex $span 0]) / $site}]
+  }
+}
+puts "spares: [dict size $rows] rows, $free_sites free sites outside the keep-outs, $clear_sites of them clear of M2 wires ($covered shapes)"
 
 # island width in database units
 set island_width [[[ord::get_db] findMaster $spare_tie] getWidth]
@@ -285,15 +350,15 @@ set targets [lsort -command {apply {{a b} {
   expr {$band ? $band : [lindex $a 0] - [lindex $b 0]}
 }}} $targets]
 
-# Each cell of an island takes the free span nearest to the island's point,
-# in rows within the row span, and the span shrinks by what it took.
-proc take_site {x y width} {
-  global free site spare_row_span
+# Each cell of an island takes the clear span nearest to the island's point,
+# in rows within the row span, or the nearest free one where no clear span
+# lies within the clear reach. What it takes leaves both maps.
+proc nearest_span {map x y width} {
+  global site spare_row_span
   set best {}
-  dict for {row spans} $free {
+  dict for {row spans} $map {
     set dy [expr {abs($row - $y)}]
     if {$dy > [um $spare_row_span]} continue
-    set at 0
     foreach span $spans {
       lassign $span a b
       if {$b - $a >= $width} {
@@ -302,26 +367,46 @@ proc take_site {x y width} {
         set left [expr {min(max($left, $a), $b - $width)}]
         set cost [expr {abs($left + $width / 2 - $x) + $dy}]
         if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $row $at $left]
+          set best [list $cost $row $left]
         }
       }
-      incr at
     }
+  }
+  return $best
+}
+proc cut_span {map_name row left right} {
+  upvar $map_name map
+  set kept {}
+  foreach span [dict get $map $row] {
+    lassign $span a b
+    if {$b <= $left || $a >= $right} {
+      lappend kept $span
+      continue
+    }
+    if {$a < $left} {
+      lappend kept [list $a $left]
+    }
+    if {$b > $right} {
+      lappend kept [list $right $b]
+    }
+  }
+  dict set map $row $kept
+}
+set clear_taken 0
+proc take_site {x y width} {
+  global free clear spare_clear_reach clear_taken
+  set best [nearest_span $clear $x $y $width]
+  if {$best ne "" && [lindex $best 0] <= [um $spare_clear_reach]} {
+    incr clear_taken
+  } else {
+    set best [nearest_span $free $x $y $width]
   }
   if {$best eq ""} {
     return ""
   }
-  lassign $best cost row at left
-  set spans [dict get $free $row]
-  lassign [lindex $spans $at] a b
-  set pieces {}
-  if {$left > $a} {
-    lappend pieces [list $a $left]
-  }
-  if {$b > $left + $width} {
-    lappend pieces [list [expr {$left + $width}] $b]
-  }
-  dict set free $row [lreplace $spans $at $at {*}$pieces]
+  lassign $best cost row left
+  cut_span free $row $left [expr {$left + $width}]
+  cut_span clear $row $left [expr {$left + $width}]
   return [list $left $row]
 }
 
@@ -371,7 +456,7 @@ foreach target $targets {
   incr number
 }
 global_connect
-puts "spares: [llength $spare_cells] cells in [dict size $islands] islands"
+puts "spares: [llength $spare_cells] cells in [dict size $islands] islands, $clear_taken of them on sites clear of M2 wires"
 write_db $steps/1_islands.odb
 
 # only the spares move in legalization, and they should not need to
@@ -499,6 +584,7 @@ puts $metrics "tie_nets [dict size $islands]"
 puts $metrics "registers [llength $registers]"
 puts $metrics [format "worst_reach_um %.3f" [expr {double($span) / $dbu}]]
 puts $metrics "worst_reach_register $register"
+puts $metrics "cells_on_clear_sites $clear_taken"
 puts $metrics "legalization_moves $moved"
 puts $metrics "fillers_replaced [expr {[llength $fillers] - $refilled}]"
 puts $metrics "drc_markers $markers"

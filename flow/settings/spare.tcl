@@ -24,6 +24,10 @@ set spare_candidate_pitch 2.0
 # the island's width
 set spare_room 2.0
 set spare_window {4.0 1.62}
+# sites within this distance of a signal wire on M2 are not clear, and a
+# spare takes the nearest clear site if one lies within the clear reach
+set spare_access_margin 0.054
+set spare_clear_reach 3.0
 # cells of an island stay in rows within this distance of its point
 set spare_row_span 2.0
 # slots and pass-through columns are kept clear by this margin; the east
