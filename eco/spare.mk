@@ -43,3 +43,38 @@ $(SPARE)/final.gds: $(SPARE)/final.def scripts/gds_merge.py
 	$(PYTHON) scripts/gds_merge.py --def $< --top $(DESIGN) --tech $(PLATFORM)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeram.*' --out $@ \
 		> $(SPARE_LOGS)/7_gds.log 2>&1 || { tail -20 $(SPARE_LOGS)/7_gds.log; exit 1; }
+
+# Timing of release 1.1 and of the spare layout in every mode at both
+# corners, on parasitics from the sign-off's extractor and one corner a
+# session, for the before-and-after table. It fails where the spare layout
+# has a negative slack.
+SPARE_TIMING := $(SPARE)/timing
+TIMING_LAYOUTS := eco1 spare
+timing_layout = $(if $(filter eco1,$(1)),$(ECO1),$(SPARE))
+.PHONY: spare-timing
+$(SPARE_TIMING):
+	mkdir -p $@
+define extract_rule
+$(SPARE_TIMING)/$(1).spef: $(call timing_layout,$(1))/final.def flow/extract.tcl $(SETTINGS)/common.tcl \
+		$(SETTINGS)/route.tcl | $(SPARE_TIMING)
+	DEF_IN=$$< SPEF_OUT=$$@ $(OPENROAD) -no_splash -no_init -exit flow/extract.tcl > $(SPARE_TIMING)/$(1)_extract.log 2>&1 \
+		|| { tail -20 $(SPARE_TIMING)/$(1)_extract.log; exit 1; }
+endef
+$(foreach layout,$(TIMING_LAYOUTS),$(eval $(call extract_rule,$(layout))))
+define timing_rule
+$(SPARE_TIMING)/$(1)_$(2)_$(3).txt: $(call timing_layout,$(1))/final.odb $(SPARE_TIMING)/$(1).spef constraints/$(2).sdc \
+		flow/timing.tcl $(SETTINGS)/common.tcl
+	LAYOUT=$(1) MODE=$(2) CORNER=$(3) DB_IN=$$< SPEF_IN=$(SPARE_TIMING)/$(1).spef SDC=constraints/$(2).sdc \
+		FIGURES=$$@ REPORT=$(SPARE_TIMING)/$(1)_$(2)_$(3).rpt \
+		$(call pnr_stage,flow/timing.tcl,$(SPARE_TIMING)/$(1)_$(2)_$(3).log)
+endef
+$(foreach layout,$(TIMING_LAYOUTS),$(foreach mode,$(MODES),$(foreach corner,ss ff,\
+	$(eval $(call timing_rule,$(layout),$(mode),$(corner))))))
+TIMING_FIGURES := $(foreach layout,$(TIMING_LAYOUTS),$(foreach mode,$(MODES),$(foreach corner,ss ff,\
+	$(SPARE_TIMING)/$(layout)_$(mode)_$(corner).txt)))
+spare-timing: $(SPARE_REPORTS)/timing.txt
+$(SPARE_REPORTS)/timing.txt: $(TIMING_FIGURES) | $(SPARE_REPORTS)
+	cat $^ > $@
+	cat $@
+	awk '$$1 == "spare" && ($$5 < 0 || $$7 < 0) { print "spare-timing: negative slack in", $$2, "at", $$3; bad = 1 } \
+		END { exit bad }' $@
