@@ -13,7 +13,8 @@ The block passed sign-off run 6, made from a clean checkout of release 1.0
 (commit 6ba1d52). Every figure in these notes comes from that run unless it
 names another. Release 1.1 (commit 6bad4b5) passed sign-off run 10, made from a
 clean checkout of that commit, at both levels, and what changes in it is
-given in `Release 1.1`_.
+given in `Release 1.1`_. Release 1.2, the tape-out database of revision 2,
+adds spare cells to the layout of 1.1 (`Release 1.2`_).
 
 Views
 -----
@@ -474,3 +475,59 @@ sign-off run of release 1.1. Release 1.0 stays buildable beside it. Its RTL,
 model, testbench, tests and interface manual are unchanged in the
 repository, ``make`` builds its layout in ``build/rsu/``,
 ``signoff/rsu.toml`` judges it, and ``views/`` keeps its views.
+
+Release 1.2
+-----------
+
+Release 1.2 is revision 2 with islands of spare cells, the database that
+goes to tape-out. Its function, registers, ports, pins, outline and port
+budgets are those of release 1.1, and software sees no difference. Every
+cell, net and clock tree of release 1.1 keeps its place and its wires,
+except that fill gives way to the spares and the router rerouted 126
+neighbouring nets round the islands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - placed cells
+     - 58,334
+     - 59,283, of them 876 spares and 73 tie cells
+   * - registers
+     - 9,470
+     - 9,470, and 146 spare flops on no clock and no chain
+   * - standard-cell area
+     - 8,603.0 um2
+     - 8,728.6 um2
+   * - scan chains
+     - 16, lengths as in `Release 1.1`_
+     - unchanged
+   * - mean clock arrival at the registers
+     - ``clk`` 232.34 ps at SS, 134.46 ps at FF
+     - ``clk`` 232.35 ps at SS, 134.47 ps at FF; ``cfg_clk`` unchanged
+
+The 73 islands are spread so that every register lies within 20 um of one
+(the plan, section Spare cells). Each holds two ``SDFHx1`` scan flops, two
+inverters, two NAND2, two NOR2, an AOI21, an OAI21, an XOR2 and a buffer,
+all RVT, with every input on a tie-low cell of its own island and every
+output open. The hand-off SDCs of release 1.2 differ from those of 1.1 by
+0.1 ps in some budgets, from the rounding of the mean arrival. The spares
+leak about 1.7 uW at SS, inside the rounding of the block's power.
+
+A later change in metal and vias alone takes spares from the nearest island
+as the plan describes. Its GDS must then be merged in again, and the views
+written anew, but the base layers and the cells' places stay those of
+release 1.2.
+
+The views of release 1.2 are in ``views/rsu_spare/`` (LEF, Liberty at SS
+and FF, and the SDCs of the three modes), and ``make views-spare`` writes
+them with the GDS, netlist, SPEF and slice report to
+``build/spare/views/``. The abstract equals that of release 1.1 but for its
+first line. Release 1.2 is judged with ``signoff/rsu_spare.toml``, which
+takes the sources of revision 2 from ``build/eco1/src/`` (``make
+eco1-source``) and holds the layout to that of release 1.1 for ports,
+pins, outline, placement, clock trees and logic. ``make spare-final``
+builds it from the final database of release 1.1, which stays buildable
+beside it with release 1.0.

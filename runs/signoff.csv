@@ -27,3 +27,17 @@ rsu_eco1,setup_slack_ns,0.023666
 rsu_eco1,synth_cells,50047
 rsu_eco1,timed_endpoints,60305
 rsu_eco1,wire_length_um,414099
+rsu_spare,bench_samples_per_lane_cycle,1
+rsu_spare,cell_area_um2,8728.62
+rsu_spare,core_area_um2,27534.7
+rsu_spare,die_area_um2,30535.6
+rsu_spare,excepted_endpoints,8
+rsu_spare,exceptions,14
+rsu_spare,hold_slack_ns,0.001502
+rsu_spare,max_delays_ns,3
+rsu_spare,period_ns,1
+rsu_spare,power_mw,69.9926
+rsu_spare,setup_slack_ns,0.023666
+rsu_spare,synth_cells,50047
+rsu_spare,timed_endpoints,60305
+rsu_spare,wire_length_um,414809
