@@ -170,9 +170,65 @@ taps; the macros add 7,174 um2.
      - 8,603.0
      - ``eco1.rst``
 
+   * - spare stage, first run
+     - before 3116180
+     - islands
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 58,334
+     - 8,603.0
+     - ``spares.rst``
+   * - spare stage, 73 islands, base repair found nothing
+     - 3116180
+     - spares to GDS
+     - 0 (worst +11.8)
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 59,283
+     - 8,728.6
+     - ``spares.rst``
+   * - sign-off run 11, ``rsu_spare``, failed ``frozen``, ``goals``, ``record``
+     - 3116180 (layout)
+     - sign-off
+     - 0 (worst +23.7)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 59,283
+     - 8,728.6
+     - ``spares.rst``
+   * - spare stage, clear sites first
+     - 6ec7f6d
+     - spares to GDS
+     - 0 (worst +11.8)
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 59,283
+     - 8,728.6
+     - ``spares.rst``
+   * - sign-off run 12, ``rsu_spare --record``, SIGNOFF PASS
+     - 1be342a
+     - sign-off
+     - 0 (worst +23.7)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 59,283
+     - 8,728.6
+     - ``spares.rst``
+
 From sign-off run 1 on, WNS and hold come from the sign-off command with
 extracted parasitics and propagated clocks, and DRC is the sign-off deck's
 count beyond a stock block's. ``signoff.csv`` holds the main figures of ``rsu`` from run 4, written by
 ``signoff run signoff/rsu.toml --record``, with those of the timing checks
-renewed by run 9 for the capture mode, and the figures of ``rsu_eco1`` from
-run 8. The record check of runs 5 to 7 compared their figures with run 4's.
+renewed by run 9 for the capture mode, the figures of ``rsu_eco1`` from
+run 8, and those of ``rsu_spare`` from run 12. The record check of runs 5 to 7 compared their figures with run 4's.
