@@ -331,15 +331,41 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     incr chains
   }
 }
+# A spare flop has every input on a tie cell's net, and stays off the
+# chains by design.
+proc tied_off {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm isSpecial]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [[$other getInst] getMaster]
+      }
+    }
+    if {$driver eq "" || ![string match TIE* [$driver getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
 set scan_flops 0
 set outside 0
+set spares 0
 set synchronizers 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     incr scan_flops
     if {![dict exists $in_chain [$inst getName]]} {
-      incr outside
+      if {[tied_off $inst]} {
+        incr spares
+      } else {
+        incr outside
+      }
     }
   }
   foreach pattern $scan_skip {
@@ -351,7 +377,7 @@ foreach inst [$block getInsts] {
 result scan:chains [expr {$chains == 16 && ![llength $chain_faults]}] \
   "$chains whole chains of one clock[expr {[llength $chain_faults] ? ": [join [lrange $chain_faults 0 4] {; }]" : ""}]"
 result scan:coverage [expr {$scan_flops > 0 && $outside == 0 && $synchronizers == 0}] \
-  "$scan_flops scan flops, $outside outside the chains, $synchronizers synchronizer flops inside"
+  "$scan_flops scan flops, $spares of them tied-off spares, $outside others outside the chains, $synchronizers synchronizer flops inside"
 
 # layers: signal pins and wires up to M7, supply straps on M1, M2, M8 and M9 only
 set high_signal 0
