@@ -13,8 +13,10 @@ The block passed sign-off run 6, made from a clean checkout of release 1.0
 (commit 6ba1d52). Every figure in these notes comes from that run unless it
 names another. Release 1.1 (commit 6bad4b5) passed sign-off run 10, made from a
 clean checkout of that commit, at both levels, and what changes in it is
-given in `Release 1.1`_. Release 1.2, the tape-out database of revision 2,
-adds spare cells to the layout of 1.1 (`Release 1.2`_).
+given in `Release 1.1`_. Release 1.2 (commit 56e5a0d), the tape-out
+database of revision 2, adds spare cells to the layout of 1.1 and passed
+sign-off run 14, made from a clean checkout of that commit, at all three
+levels (`Release 1.2`_).
 
 Views
 -----

@@ -226,6 +226,74 @@ taps; the macros add 7,174 um2.
      - 8,728.6
      - ``spares.rst``
 
+   * - sign-off run 13, clean checkout, ``make signoff SIGNOFF_FLAGS=--release``, ``rsu``, SIGNOFF PASS
+     - 5edb56f
+     - GDS, sign-off, own checks
+     - 0 (worst +23.7)
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 58,261
+     - 8,593.5
+     - ``closure.rst``
+   * - sign-off run 13, ``rsu_eco1``, SIGNOFF PASS
+     - 5edb56f
+     - ECO to GDS, sign-off, own checks
+     - 0 (worst +23.7)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 58,334
+     - 8,603.0
+     - ``eco1.rst``
+   * - sign-off run 13, ``rsu_spare``, SIGNOFF PASS, failed the own floorplan check (spare flops counted outside the chains)
+     - 5edb56f
+     - spares to GDS, sign-off, own checks
+     - 0 (worst +23.7)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 59,283
+     - 8,728.6
+     - ``spares.rst``
+
+   * - sign-off run 14, clean checkout, ``make signoff SIGNOFF_FLAGS=--release``, ``rsu``, SIGNOFF PASS
+     - 56e5a0d (release 1.2)
+     - GDS, sign-off, own checks
+     - 0 (worst +23.7)
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 58,261
+     - 8,593.5
+     - ``closure.rst``
+   * - sign-off run 14, ``rsu_eco1``, SIGNOFF PASS
+     - 56e5a0d (release 1.2)
+     - ECO to GDS, sign-off, own checks
+     - 0 (worst +23.7)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 58,334
+     - 8,603.0
+     - ``eco1.rst``
+   * - sign-off run 14, ``rsu_spare``, SIGNOFF PASS, every own check passed on all three layouts
+     - 56e5a0d (release 1.2)
+     - spares to GDS, sign-off, own checks
+     - 0 (worst +23.7)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 59,283
+     - 8,728.6
+     - ``spares.rst``
+
 From sign-off run 1 on, WNS and hold come from the sign-off command with
 extracted parasitics and propagated clocks, and DRC is the sign-off deck's
 count beyond a stock block's. ``signoff.csv`` holds the main figures of ``rsu`` from run 4, written by

@@ -76,6 +76,15 @@ What failed on the way
   141 and 74 islands, and was dropped. The rerouting goal now allows two
   neighbours an island (219 in all), which was set after the first goal was
   missed.
+- Sign-off run 13, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+  checkout of commit 5edb56f, gave SIGNOFF PASS for ``rsu``, ``rsu_eco1``
+  and ``rsu_spare``, and every own check passed but one: the floorplan
+  check on release 1.2 read ``146 outside the chains`` under
+  ``scan:coverage``, the spare flops. It now counts a scan flop whose every
+  input is on a tie cell's net as a tied-off spare (commit 56e5a0d), still
+  fails on release 1.2 with one spare's clock moved to a clock leaf, and
+  reads 0 spares on releases 1.0 and 1.1. Sign-off run 14 repeated the
+  release run on that commit.
 
 Timing as the sign-off reads it
 -------------------------------
