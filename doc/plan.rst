@@ -702,3 +702,160 @@ freed ``SI``, and ``SE`` joins the chain's enable net. ``SDFHx1`` gives only
 and the shift check are renewed. A flop that no change needs stays tied.
 The ECO stage of revision 2 (``flow/eco_change.tcl``) joins new flops to
 leaves and chains in this way.
+
+Metal-only ECO 2
+----------------
+
+Revision 3 is made on the final layout of release 1.2 in spare cells and
+the metal and via layers alone, so that only the changed masks are remade.
+Every cell, fill cell and base layer of release 1.2 stays. The change gives
+``tile_framing`` and ``mv_reserved`` the rule of ``clamped``: a clear has no
+effect on a bit on the two ``clk`` edges after an event of that bit.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+In release 1.2 the next state of each bit comes from one AND-OR cell:
+``AO33x2`` for ``tile_framing`` (``u_tile_buffer.framing_q``), which drives
+the register's ``D``, and ``AO32x1`` for ``mv_reserved``
+(``u_mv_bin.mv_reserved``), which drives it through a hold buffer. Each
+has an inverted reset, the inverted clear from ``u_regs.error_clear``, the
+bit (an inverter on the register's ``QN``) and the two terms of the event.
+The cell's output is called ``start`` below. The change adds to each bit
+
+.. code-block:: none
+
+   quiet[0] <= ~(event_a & event_b)          no event on the last edge
+   quiet[1] <= quiet[0]                      none on the edge before
+   next      = start | (~core_reset & bit & ~(quiet[0] & quiet[1]))
+
+and is built in eight spares of the island nearest the bit's register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - inputs
+     - output
+   * - ``nand0``
+     - the two event terms of the AND-OR cell
+     - ``quiet_d``, to ``dff0/D``
+   * - ``dff0``
+     - ``D`` = ``quiet_d``, ``SI`` from the chain, ``SE``, ``CLK``
+     - ``QN`` = ``event1``, an event on the last edge
+   * - ``inv0``
+     - ``event1``
+     - ``quiet0``, to ``dff1/D``
+   * - ``dff1``
+     - ``D`` = ``quiet0``, ``SI`` = ``event1``, ``SE``, ``CLK``
+     - ``QN`` = ``event2``, an event on the edge before
+   * - ``nor0``
+     - ``event1``, ``event2``
+     - ``quiet``
+   * - ``nand1``
+     - the inverted reset and the bit of the AND-OR cell
+     - ``idle``
+   * - ``inv1``
+     - ``start``
+     - ``start_n``
+   * - ``oai0``
+     - ``A1`` = ``idle``, ``A2`` = ``quiet``, ``B`` = ``start_n``
+     - ``next``, to the pin that ``start`` fed
+
+``SDFHx1`` gives only ``QN``, so the first stage stores ``quiet[0]`` (no
+event) from the ``NAND2`` and gives the event itself on ``QN``, and the
+second stage takes ``quiet[0]`` again through ``inv0``. The RTL of revision
+3 writes the history in the same sense, so that its registers and the
+spares hold the same value and the equivalence check matches them. The
+``OAI21`` gives ``~((idle | quiet) & start_n)``, which is ``next``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - island
+     - distance to the register
+     - RTL registers of the spare flops
+   * - ``tile_framing``
+     - ``spare_i53``
+     - 3.2 um
+     - ``u_tile_buffer.framing_quiet[0]``, ``[1]``
+   * - ``mv_reserved``
+     - ``spare_i63``
+     - 4.8 um
+     - ``u_mv_bin.reserved_quiet[0]``, ``[1]``
+
+Every input of the eight spares leaves its island's tie net, so the tie net
+keeps the other four spares and the tie cell. ``xor0``, ``aoi0``, ``buf0``
+and ``nor1`` stay tied in both islands, and the other 71 islands are
+untouched.
+
+New registers
+~~~~~~~~~~~~~
+
+The history stages have no reset in the RTL. No event can be made while the
+core reset is active, because the block takes no tile beat or vector then,
+so both stages read "no event" from the second edge of any core reset on,
+and the bit itself is cleared by the reset. The bench runs of revision 3
+that put an event next to the end of a core reset, and the four-state check
+of revision 3, show it.
+
+Each stage takes the clock leaf of the register that it serves
+(``clknet_leaf_147_clk`` for ``tile_framing``, ``clknet_leaf_37_clk`` for
+``mv_reserved``), so that it has the same clock and the same arrival within
+a few picoseconds, and no tree buffer is added. Both stages join a chain of
+``clk`` behind a register next to the island, whose ``QN`` already fed the
+next register's ``SI``: the register's ``QN`` goes to ``dff0/SI``, and
+``event2`` takes over the next register's ``SI``. ``SE`` comes from the scan
+enable net of that register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - island
+     - chain
+     - behind
+     - length before, after
+   * - ``spare_i53``
+     - 2
+     - ``u_resampler.u_sched.a_row_q[2][1]``
+     - 613, 615
+   * - ``spare_i63``
+     - 3
+     - ``u_row_interp.job_scale[10]``
+     - 612, 614
+
+Each stage inverts, so each chain gains two inversions and keeps its
+parity. The ECO stage writes the chain listing with the new stages, and the
+scan shift check runs on it.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+A change that stays on the planned layers leaves the others as they are.
+The ECO stage holds every wire that the change does not touch as a fixed
+shape and routes only the change:
+
+* 16 new nets, between the spares and to the pins that ``start`` fed,
+* 6 nets that lose a pin and are routed again in full: the two ``start``
+  nets, the two chain links that now end at ``dff0/SI``, and the two
+  islands' tie nets,
+* 12 nets that gain a pin and keep their wires, with a branch to the new
+  pin: the four event terms, two inverted resets, the two bits, the two
+  clock leaves and the two scan enable nets.
+
+New wires follow global routes on M2 to M4 and reach pins on M1. The tie
+nets reach M4 in release 1.2, and a branch may join a wire of its net on M5
+with a V4 cut, so the change may use M1, V1, M2, V2, M3, V3, M4, V4 and M5:
+nine masks, with M6 to M9, V5 to V9 and every base layer unchanged. The
+sign-off's frozen check holds the layout to this list, and the GDS of
+release 1.3 is compared with that of release 1.2 layer by layer.
+
+Goals
+~~~~~
+
+* No cell added, removed, moved or resized, fill included.
+* Nets rerouted: at most the change's own 34 nets, with no allowance for
+  neighbours, because every other wire is held.
+* Timing at SS and FF in func, shift and capture, setup and hold, from the
+  sign-off's extractor, at or above 0.
