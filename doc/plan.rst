@@ -785,10 +785,17 @@ spares hold the same value and the equivalence check matches them. The
      - 4.8 um
      - ``u_mv_bin.reserved_quiet[0]``, ``[1]``
 
-Every input of the eight spares leaves its island's tie net, so the tie net
-keeps the other four spares and the tie cell. ``xor0``, ``aoi0``, ``buf0``
-and ``nor1`` stay tied in both islands, and the other 71 islands are
-untouched.
+``ID`` changes from 0x52535502 to 0x52535503, bit 0 alone. Revision 2 clears
+bit 0 of a read of ``ID`` with an ``AND2`` and the inverted ID read, which
+ECO 1 added in front of ``u_regs.u_r_slice.data[0]``. The bit is set again
+by an OR with the ID read itself, ``nor0`` and ``inv0`` of ``spare_i64``,
+the island 6.3 um from that register, which gives
+``data[0]`` = ``(start & ~id_read) | id_read`` = ``start | id_read``.
+
+Every input of a spare taken leaves its island's tie net, so the tie net
+keeps the other spares and the tie cell. ``xor0``, ``aoi0``, ``buf0`` and
+``nor1`` stay tied in islands 53 and 63, ten spares in island 64, and the
+other 70 islands are untouched.
 
 New registers
 ~~~~~~~~~~~~~
@@ -836,13 +843,14 @@ A change that stays on the planned layers leaves the others as they are.
 The ECO stage holds every wire that the change does not touch as a fixed
 shape and routes only the change:
 
-* 16 new nets, between the spares and to the pins that ``start`` fed,
-* 6 nets that lose a pin and are routed again in full: the two ``start``
-  nets, the two chain links that now end at ``dff0/SI``, and the two
-  islands' tie nets,
-* 12 nets that gain a pin and keep their wires, with a branch to the new
+* 18 new nets, between the spares and to the pins that ``start`` and the
+  masked ``ID`` bit fed,
+* 8 nets that lose a pin and are routed again in full: the two ``start``
+  nets, the masked ``ID`` bit, the two chain links that now end at
+  ``dff0/SI``, and the three islands' tie nets,
+* 13 nets that gain a pin and keep their wires, with a branch to the new
   pin: the four event terms, two inverted resets, the two bits, the two
-  clock leaves and the two scan enable nets.
+  clock leaves, the two scan enable nets and the ID read.
 
 New wires follow global routes on M2 to M4 and reach pins on M1. The tie
 nets reach M4 in release 1.2, and a branch may join a wire of its net on M5
@@ -855,7 +863,10 @@ Goals
 ~~~~~
 
 * No cell added, removed, moved or resized, fill included.
-* Nets rerouted: at most the change's own 34 nets, with no allowance for
-  neighbours, because every other wire is held.
+* Nets rerouted: at most the change's own 39 nets, with no allowance for
+  neighbours, because every other wire is held. The first plan left out
+  the ``ID`` bit and set 34, the nets of the two sticky bits alone; a
+  partial sign-off run failed the bench on the netlist and the equivalence
+  on the read register of ``ID``, and the change and this goal took it in.
 * Timing at SS and FF in func, shift and capture, setup and hold, from the
   sign-off's extractor, at or above 0.

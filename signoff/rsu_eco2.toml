@@ -73,9 +73,10 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
 # ECO 2 starts from the release 1.2 final DEF and changes metal and vias
-# alone, on M1 to M5 and V1 to V4; the layers above are held. Left out: logic and netlist, since 16 spares of two islands take
-# the new function, its four registers among them, and their ties are cut.
-# clock_tree prints the four spare flops that join clock leaves.
+# alone, on M1 to M5 and V1 to V4; the layers above are held. Left out:
+# logic and netlist, since 18 spares of three islands take the new function,
+# its four registers among them, and their ties are cut. clock_tree prints
+# the four spare flops that join clock leaves.
 [frozen]
 start = "build/spare/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
@@ -84,9 +85,10 @@ except = ["spare_i53_dff0", "spare_i53_dff1", "spare_i63_dff0", "spare_i63_dff1"
 reason = "revision 3 in spares and metal on release 1.2; the four spare flops that become the event history join the clock leaves of the registers they serve"
 
 # The plan's goals: no cell added, removed, moved or resized, fill included,
-# and no net rerouted beyond the change's own 34: 16 new nets, 6 that lose a
-# pin and are routed again, and 12 that gain a branch. The allowance for
-# neighbours is 0, since every other wire is held during the route.
+# and no net rerouted beyond the change's own 39: 18 new nets, 8 that lose a
+# pin and are routed again, and 13 that gain a branch. The allowance for
+# neighbours is 0, since every other wire is held during the route. The
+# first goal, 34, left out the ID bit.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -105,7 +107,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 34
+max = 39
 
 # the hand-off views of release 1.3, each written by make views-eco2
 [[rebuilt]]

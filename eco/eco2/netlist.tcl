@@ -102,3 +102,20 @@ eco_from_register $state A1 u_regs.error_clear\[1\]
 eco_history spare_i63 $flag \
   [eco_pin_net $state B1] [eco_pin_net $state B2] [eco_pin_net $state A2] [eco_bit $state A3 $flag] \
   $start [$hold findITerm A] [eco_register u_row_interp.job_scale\[10\]]
+
+# ID 0x52535503. Revision 2 cleared bit 0 of a read of ID by an AND with the
+# inverted ID read that ECO 1 added; the bit is set again by an OR with the
+# ID read, in a NOR2 and an inverter of the island nearest the read register.
+set read0 [eco_register u_regs.u_r_slice.data\[0\]]
+set masked [eco_pin_net $read0 D]
+set mask [eco_driver $masked AND2x*]
+set id_read_n [eco_pin_net $mask B]
+set id_read [eco_pin_net [eco_driver $id_read_n INVx*] A]
+set nor [eco_spare spare_i64_nor0]
+set inverter [eco_spare spare_i64_inv0]
+eco_connect $nor A $masked
+eco_connect $nor B $id_read
+eco_connect $nor Y eco2_i64_read0_n
+eco_connect $inverter A eco2_i64_read0_n
+eco_connect $inverter Y eco2_i64_read0
+eco_connect $read0 D eco2_i64_read0
