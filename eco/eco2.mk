@@ -63,3 +63,16 @@ $(ECO2)/final.gds: $(ECO2)/final.def scripts/gds_merge.py
 	$(PYTHON) scripts/gds_merge.py --def $< --top $(DESIGN) --tech $(PLATFORM)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeram.*' --out $@ \
 		> $(ECO2_LOGS)/7_gds.log 2>&1 || { tail -20 $(ECO2_LOGS)/7_gds.log; exit 1; }
+
+# the spares taken and the wires of the change over the layout
+.PHONY: picture-eco2
+picture-eco2: $(ECO2_REPORTS)/eco2.png
+	convert $< -resize 640x -define png:exclude-chunks=date,time doc/images/rsu_eco2.png
+$(ECO2_REPORTS)/eco2.png: $(ECO2)/final.def $(ECO2)/4_route.odb scripts/picture_eco.tcl $(SETTINGS)/common.tcl \
+		| $(ECO2_REPORTS) $(ECO2_LOGS)
+	DEF=$(ECO2)/final.def CELLS=$(ECO2_REPORTS)/eco_metal_cells.txt NETS=$(ECO2_REPORTS)/eco_metal_nets.txt \
+		IMAGES=$(ECO2_REPORTS) NAME=eco2 LOGIC_LABEL='spare logic taken' FLOP_LABEL='spare flops taken' \
+		WIRE_LABEL='wires of the change' QT_QPA_PLATFORM=offscreen timeout 900 \
+		$(OPENROAD) -gui -no_splash -no_init -exit scripts/picture_eco.tcl > $(ECO2_LOGS)/picture_eco2.log 2>&1 \
+		|| { tail -20 $(ECO2_LOGS)/picture_eco2.log; exit 1; }
+	cat $(ECO2_REPORTS)/eco2.rpt

@@ -476,6 +476,20 @@ foreach fault $faults {
   puts $report "  $fault"
 }
 close $report
+
+# listings of the spares taken and the nets of the change, for the picture
+set listing [open $reports/eco_metal_cells.txt w]
+foreach inst $eco_taken {
+  lassign [$inst getLocation] x y
+  puts $listing [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
+}
+close $listing
+set listing [open $reports/eco_metal_nets.txt w]
+foreach net $changed {
+  puts $listing [$net getName]
+}
+close $listing
 if {[llength $faults]} {
   error "eco: [llength $faults] faults, see eco_metal.rpt"
 }

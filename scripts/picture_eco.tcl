@@ -228,8 +228,12 @@ foreach cluster $clusters {
 }
 
 # legend under the die, three entries a row
+set labels_of {LOGIC_LABEL {new logic cells} FLOP_LABEL {new scan flops} WIRE_LABEL {rerouted wires}}
+dict for {variable default} $labels_of {
+  set label($variable) [expr {[info exists ::env($variable)] ? $::env($variable) : $default}]
+}
 set entries [list \
-  box $logic_colour {new logic cells} box $flop_colour {new scan flops} line $wire_colour {rerouted wires} \
+  box $logic_colour $label(LOGIC_LABEL) box $flop_colour $label(FLOP_LABEL) line $wire_colour $label(WIRE_LABEL) \
   box #dadada {other standard cells} macro #a8a8a8 {SRAM macros} ring #000000 {cluster of new cells}]
 set legend {}
 set column_width [expr {($width + $margin) / 3}]
