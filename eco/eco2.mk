@@ -8,6 +8,9 @@ ECO2_LOGS := $(ECO2)/logs
 ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
 ECO2_RTL := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL_FILES))
 
+# the masks that the change may alter, as the stage's layer settings give them
+ECO2_LAYERS := $(shell sed -n 's/^set eco_layers {\(.*\)}$$/\1/p' eco/eco2/layers.tcl)
+
 .PHONY: eco2-source
 
 $(ECO2_REPORTS) $(ECO2_LOGS):
@@ -72,7 +75,7 @@ $(ECO2_REPORTS)/eco2.png: $(ECO2)/final.def $(ECO2)/4_route.odb scripts/picture_
 		| $(ECO2_REPORTS) $(ECO2_LOGS)
 	DEF=$(ECO2)/final.def CELLS=$(ECO2_REPORTS)/eco_metal_cells.txt NETS=$(ECO2_REPORTS)/eco_metal_nets.txt \
 		IMAGES=$(ECO2_REPORTS) NAME=eco2 LOGIC_LABEL='spare logic taken' FLOP_LABEL='spare flops taken' \
-		WIRE_LABEL='wires of the change' QT_QPA_PLATFORM=offscreen timeout 900 \
+		WIRE_LABEL='nets of the change' RING_LABEL='island taken' QT_QPA_PLATFORM=offscreen timeout 900 \
 		$(OPENROAD) -gui -no_splash -no_init -exit scripts/picture_eco.tcl > $(ECO2_LOGS)/picture_eco2.log 2>&1 \
 		|| { tail -20 $(ECO2_LOGS)/picture_eco2.log; exit 1; }
 	cat $(ECO2_REPORTS)/eco2.rpt
