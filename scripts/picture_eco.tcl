@@ -228,13 +228,14 @@ foreach cluster $clusters {
 }
 
 # legend under the die, three entries a row
-set labels_of {LOGIC_LABEL {new logic cells} FLOP_LABEL {new scan flops} WIRE_LABEL {rerouted wires}}
+set labels_of {LOGIC_LABEL {new logic cells} FLOP_LABEL {new scan flops} WIRE_LABEL {rerouted wires}
+  RING_LABEL {cluster of new cells}}
 dict for {variable default} $labels_of {
-  set label($variable) [expr {[info exists ::env($variable)] ? $::env($variable) : $default}]
+  set legend_label($variable) [expr {[info exists ::env($variable)] ? $::env($variable) : $default}]
 }
 set entries [list \
-  box $logic_colour $label(LOGIC_LABEL) box $flop_colour $label(FLOP_LABEL) line $wire_colour $label(WIRE_LABEL) \
-  box #dadada {other standard cells} macro #a8a8a8 {SRAM macros} ring #000000 {cluster of new cells}]
+  box $logic_colour $legend_label(LOGIC_LABEL) box $flop_colour $legend_label(FLOP_LABEL) line $wire_colour $legend_label(WIRE_LABEL) \
+  box #dadada {other standard cells} macro #a8a8a8 {SRAM macros} ring #000000 $legend_label(RING_LABEL)]
 set legend {}
 set column_width [expr {($width + $margin) / 3}]
 set line_height 34
