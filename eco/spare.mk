@@ -47,7 +47,8 @@ $(SPARE)/final.gds: $(SPARE)/final.def scripts/gds_merge.py
 # Timing of release 1.1 and of the spare layout in every mode at both
 # corners, on parasitics from the sign-off's extractor and one corner a
 # session, for the before-and-after table. It fails where the spare layout
-# has a negative slack.
+# has a negative slack, and writes the table only when it passes, so that a
+# later make runs it again.
 SPARE_TIMING := $(SPARE)/timing
 TIMING_LAYOUTS := eco1 spare
 timing_layout = $(if $(filter eco1,$(1)),$(ECO1),$(SPARE))
@@ -74,7 +75,8 @@ TIMING_FIGURES := $(foreach layout,$(TIMING_LAYOUTS),$(foreach mode,$(MODES),$(f
 	$(SPARE_TIMING)/$(layout)_$(mode)_$(corner).txt)))
 spare-timing: $(SPARE_REPORTS)/timing.txt
 $(SPARE_REPORTS)/timing.txt: $(TIMING_FIGURES) | $(SPARE_REPORTS)
-	cat $^ > $@
-	cat $@
+	cat $^ > $@.new
+	cat $@.new
 	awk '$$1 == "spare" && ($$5 < 0 || $$7 < 0) { print "spare-timing: negative slack in", $$2, "at", $$3; bad = 1 } \
-		END { exit bad }' $@
+		END { exit bad }' $@.new
+	mv $@.new $@
