@@ -1,6 +1,6 @@
 #!/bin/bash
 # continuous integration: sign-off front end, flow through placement, equivalence, early sign-off, floorplan check,
-# the front end of revision 2 and of its spare-cell layout, and a dry run of the sign-off target
+# the front ends of revisions 2 and 3, and a dry run of the sign-off target
 set -u
 cd "$(dirname "$0")/.."
 
@@ -46,8 +46,15 @@ step eco1-source make eco1-source
 step eco1-model python3 -m pytest -q build/eco1/src/model
 step eco1-front signoff run signoff/rsu_eco1.toml --only lock,design,bench
 
-# release 1.2, the spare-cell layout of revision 2, and the dry run of make signoff
-step spare-front signoff run signoff/rsu_spare.toml --only lock,design,bench
+# Release 1.2 has the design file and bench of revision 2, so its front end
+# would repeat the one above exactly; its configuration is only read.
+step spare-config signoff validate signoff/rsu_spare.toml
+
+# revision 3, ECO 2 in spare cells and metal on release 1.2: the patched sources and the bench on them
+step eco2-source make eco2-source
+step eco2-front signoff run signoff/rsu_eco2.toml --only lock,design,bench
+
+# the dry run of make signoff
 step signoff-dry-run make signoff-dry-check
 
 echo "failed steps:${failures:- none}"
