@@ -16,7 +16,8 @@ clean checkout of that commit, at both levels, and what changes in it is
 given in `Release 1.1`_. Release 1.2 (commit 56e5a0d), the tape-out
 database of revision 2, adds spare cells to the layout of 1.1 and passed
 sign-off run 14, made from a clean checkout of that commit, at all three
-levels (`Release 1.2`_).
+levels (`Release 1.2`_). Release 1.3 is revision 3 in spare cells and
+metal on the database of 1.2 (`Release 1.3`_).
 
 Views
 -----
@@ -533,3 +534,61 @@ eco1-source``) and holds the layout to that of release 1.1 for ports,
 pins, outline, placement, clock trees and logic. ``make spare-final``
 builds it from the final database of release 1.1, which stays buildable
 beside it with release 1.0.
+
+Release 1.3
+-----------
+
+Release 1.3 is revision 3, made on the database of release 1.2 in spare
+cells and the metal and via layers alone. Two sticky bits of ``STATUS``
+change: a clear of ``tile_framing`` or ``mv_reserved`` clears only the
+events made before its write edge, as a clear of ``clamped`` does, and
+``ID`` reads 0x52535503 (interface manual, sections Revisions and
+Registers). Ports, pins, register addresses, the outline and the port
+budgets are those of release 1.2. Software that polls these bits sees
+every event once, and need not clear them twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - placed cells
+     - 59,283
+     - unchanged, 18 spares of islands 53, 63 and 64 now in use
+   * - registers
+     - 9,470, and 146 spare flops
+     - 9,474, of them 4 former spare flops, and 142 spare flops
+   * - scan chains
+     - 16
+     - 16, chain 2 at 615 flops and chain 3 at 614
+   * - mean clock arrival at the registers
+     - ``clk`` 232.35 ps at SS, 134.47 ps at FF
+     - ``clk`` 232.36 ps at SS, 134.48 ps at FF, over 9,205 registers;
+       ``cfg_clk`` 146.33 ps at FF
+   * - masks
+     -
+     - seven remade: V1, M2, V2, M3, V3, M4, V4
+
+For the mask order, the layers that differ from the GDS of release 1.2
+are V1, M2, V2, M3, V3, M4 and V4. Every other layer of the GDS is equal:
+the wells, fins, gate, active, selects, local interconnect, V0, M1, M5 to
+M9, V5 to V9, the threshold-voltage layers, and all pins and labels.
+
+For an integrator, the LEF of release 1.3 equals that of 1.2 but for its
+first line. The timing models and hand-off SDCs differ by the rounding of
+the clock arrival (0.1 ps in some budgets), and the SPEF by the nets of the
+change. The scan chains that take the four new flops are 2 and 3, each two
+flops longer. Each new flop inverts, so the parity of each chain is that
+of release 1.2. The chain listing of release 1.3 is written by the ECO
+stage to ``build/eco2/reports/scan_chains.txt``.
+
+The views of release 1.3 are in ``views/rsu_eco2/``, and ``make
+views-eco2`` writes them with the GDS, netlist, SPEF and slice report to
+``build/eco2/views/``. Release 1.3 is judged with
+``signoff/rsu_eco2.toml``, which takes the sources of revision 3 from
+``build/eco2/src/`` (``make eco2-source``) and holds the layout to that of
+release 1.2 for ports, pins, outline, placement, base layers and clock
+trees, and for the wires and vias of V5 to M9. ``make eco2-final`` builds
+it from the final database of release 1.2, which stays buildable beside it
+with releases 1.0 and 1.1.

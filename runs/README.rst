@@ -294,6 +294,62 @@ taps; the macros add 7,174 um2.
      - 8,728.6
      - ``spares.rst``
 
+   * - ECO 2 stage, trial runs on the release 1.2 database
+     - before b83ef0e
+     - metal change
+     - 
+     - 
+     - 
+     - 
+     - 0 to 475 (router), see record
+     - 59,283
+     - 8,728.6
+     - ``eco2.rst``
+   * - ECO 2 stage and partial sign-off (``--only``), frozen failed on the layer list
+     - 0ee802c
+     - metal change to GDS, partial sign-off
+     - 0 (worst +23.7)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 59,283
+     - 8,728.6
+     - ``eco2.rst``
+   * - partial sign-off, failed ``gatesim`` and ``equiv`` on ``ID`` bit 0
+     - 0ee802c
+     - partial sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 59,283
+     - 8,728.6
+     - ``eco2.rst``
+   * - ECO 2 with ``ID`` bit 0, partial sign-off, failed ``rtl`` (register matching)
+     - 623551b
+     - metal change to GDS, partial sign-off
+     - 0 (worst +23.7)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 59,283
+     - 8,728.6
+     - ``eco2.rst``
+   * - sign-off run 15, ``rsu_eco2 --record``, SIGNOFF OPEN (``rtl`` open, tool item)
+     - 7d270dd
+     - sign-off
+     - 0 (worst +23.7)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 59,283
+     - 8,728.6
+     - ``eco2.rst``
+
 From sign-off run 1 on, WNS and hold come from the sign-off command with
 extracted parasitics and propagated clocks, and DRC is the sign-off deck's
 count beyond a stock block's. ``signoff.csv`` holds the main figures of ``rsu`` from run 4, written by

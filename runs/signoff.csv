@@ -27,6 +27,20 @@ rsu_eco1,setup_slack_ns,0.023666
 rsu_eco1,synth_cells,50047
 rsu_eco1,timed_endpoints,60305
 rsu_eco1,wire_length_um,414099
+rsu_eco2,bench_samples_per_lane_cycle,1
+rsu_eco2,cell_area_um2,8728.62
+rsu_eco2,core_area_um2,27534.7
+rsu_eco2,die_area_um2,30535.6
+rsu_eco2,excepted_endpoints,8
+rsu_eco2,exceptions,14
+rsu_eco2,hold_slack_ns,0.001465
+rsu_eco2,max_delays_ns,3
+rsu_eco2,period_ns,1
+rsu_eco2,power_mw,69.9979
+rsu_eco2,setup_slack_ns,0.023666
+rsu_eco2,synth_cells,49094
+rsu_eco2,timed_endpoints,60329
+rsu_eco2,wire_length_um,414917
 rsu_spare,bench_samples_per_lane_cycle,1
 rsu_spare,cell_area_um2,8728.62
 rsu_spare,core_area_um2,27534.7

@@ -25,12 +25,14 @@ shows the routed block.
 | 1.0 | 6ba1d52 | revision 1, the block as first signed off | sign-off runs 6 and 7, SIGNOFF PASS |
 | 1.1 | 6bad4b5 | revision 2 (`STATUS.clamped`, `ID` 0x52535502), an ECO on the final database of 1.0; the release 1.0 layout is rebuilt beside it, with a capture mode, `USE CLOCK` on the clock pins and the findings below | sign-off run 10, SIGNOFF PASS with the release bars for `rsu` and `rsu_eco1` |
 | 1.2 | 56e5a0d | revision 2 with 73 islands of spare cells, the tape-out database; added to the final database of 1.1, which stays buildable beside it with 1.0 | sign-off run 14, SIGNOFF PASS with the release bars for `rsu`, `rsu_eco1` and `rsu_spare` |
+| 1.3 | candidate, from commit 7d270dd on | revision 3 (a clear of `tile_framing` and `mv_reserved` meets their events as it meets clamps, `ID` 0x52535503), made on the database of 1.2 in 18 spare cells and seven masks (V1 to V4, M2 to M4) | sign-off run 15: SIGNOFF OPEN for `rsu_eco2`, every check passed but rtl, a tool item |
 
 No tag is kept: each release is named by its commit. A checkout of the
-release 1.2 commit builds all three: `make` builds the layout of release
+release 1.3 commit builds all four: `make` builds the layout of release
 1.0 in `build/rsu/`, unchanged from commit 6ba1d52, `make eco1-final`
-applies the ECO to it in `build/eco1/`, and `make spare-final` adds the
-spare islands to that in `build/spare/` (see below).
+applies the ECO to it in `build/eco1/`, `make spare-final` adds the spare
+islands to that in `build/spare/`, and `make eco2-final` makes revision 3
+in spares and metal on that in `build/eco2/` (see below).
 
 <img src="doc/images/rsu_spare.png" width="640" alt="spare islands over the layout of release 1.2">
 
@@ -38,59 +40,91 @@ The 73 spare islands of release 1.2 (`make picture-spare`), spare logic in
 red and spare flops in blue, with the keep-outs dashed: the alignment slot
 block, the resampler stage columns and the pass-through columns.
 
+<img src="doc/images/rsu_eco2.png" width="640" alt="spares taken and nets of ECO 2 over the layout of release 1.3">
+
+ECO 2 (`make picture-eco2`): the spares taken in islands 53 (`tile_framing`),
+63 (`mv_reserved`) and 64 (`ID` bit 0), and the whole of each net of the
+change in green.
+
 ## Targets and results
 
-All three levels are **signed off** at commit 56e5a0d, release 1.2. Sign-off
-run 14, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that
-commit with an empty build folder, rebuilt the layout of release 1.0, the
-ECO on it and the spare islands on that, and gave SIGNOFF PASS with the
-release bars for `rsu` (30 checks passed), `rsu_eco1` (31) and `rsu_spare`
-(31), among them the lock, the rebuilt views, the goals and the record of
-`runs/signoff.csv`. The project's own checks passed on all three layouts,
-and the checkout was left unmodified. The same run on commit 5edb56f (run
-13) passed the sign-off of all three levels, but the floorplan check among
-the own checks counted the 146 spare flops as scan flops outside the
-chains. The figures below are run 14's, equal to those of runs 10, 12 and
-13. Paths and power through the SRAMs rest on their typical-only views and
-are estimates.
+Releases 1.0 to 1.2 are **signed off** at commit 56e5a0d, release 1.2.
+Sign-off run 14, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of that commit with an empty build folder, rebuilt the layout of
+release 1.0, the ECO on it and the spare islands on that, and gave SIGNOFF
+PASS with the release bars for `rsu` (30 checks passed), `rsu_eco1` (31)
+and `rsu_spare` (31), among them the lock, the rebuilt views, the goals and
+the record of `runs/signoff.csv`. The project's own checks passed on all
+three layouts, and the checkout was left unmodified. The same run on commit
+5edb56f (run 13) passed the sign-off of all three levels, but the
+floorplan check among the own checks counted the 146 spare flops as scan
+flops outside the chains.
 
-| target | specification | release 1.0 (`rsu`) | release 1.1 (`rsu_eco1`) | release 1.2 (`rsu_spare`) |
-|---|---|---|---|---|
-| setup at SS 0.63 V 100 C, func, 1.0 GHz | 0 or better | +23.7 ps | +23.7 ps | +23.7 ps |
-| hold at FF, func, shift and capture | 0 or better | +4.9 ps | +1.5 ps | +1.5 ps |
-| shift and capture at 200 MHz, setup at SS | 0 or better | +2.04 ns | +2.04 ns | +2.04 ns |
-| throughput | 1.0 sample per lane per cycle | 1.000 | 1.000 | 1.000 |
-| standard cells | planned size 58,261 at `LANES` 4 (plan, section Size) | 58,261 placed, 49,083 synthesized | 58,334 placed, 73 added by the ECO | 59,283 placed, 949 spare and tie cells added |
-| outline, die area | about 1.5 wide by 1 high; die at most 30,536 um2 | 211.788 x 144.18 um (30,536 um2) | unchanged | unchanged |
-| SLVT share | at most 28% | 0% | 0% | 0% |
-| slice placement, routed | 95% within 1 um | 100% (1,544 of 1,544) | 100% | 100% |
-| static IR drop per rail at SS | within 3% | 2.46% (15.5 mV, VSS), supplies over the M9 pins | 2.46% | 2.46% |
-| power at the workload, estimate | | 69.98 mW, 53.8 mW of it the SRAMs' | 69.99 mW | 69.99 mW |
-| DRC, LVS | no error beyond a stock block's | 0 | 0 | 0, on the default draw and seven more |
-| equivalence with the RTL | proved | 9,584 of 9,584 registers | 9,594 of 9,594 registers of the patched RTL | as 1.1 |
-| scan | 16 chains, never mixing clocks | 16 chains, every bit shifted | 16 chains, 10 flops added, every bit shifted | as 1.1, no spare on a chain |
-| register slices at every stream and AXI4-Lite channel | no input-to-output path | none in func | none in func | none in func |
-| change: cells added, removed, moved; nets rerouted | from the change | | 73, 0, 0; 171 (at most 173) | 949, 0, 0; 199 (at most 219) |
-| spare islands | every register within 20 um of one (plan, section Spare cells) | | | 73 islands, worst 19.17 um |
+Release 1.3 (`rsu_eco2`) passed every sign-off check but one in sign-off
+run 15, the whole run of `signoff run signoff/rsu_eco2.toml --record` on
+commit 7d270dd: 29 checks passed, among them frozen, the goals, equiv,
+gatesim, DRC and LVS. The rtl check is open as a tool item
+(`signoff/pending`, see Status), so the level reads SIGNOFF OPEN and is not
+signed off with the release bars.
+
+The figures below are those of runs 14 and 15. Paths and power through the
+SRAMs rest on their typical-only views and are estimates.
+
+| target | specification | release 1.0 (`rsu`) | release 1.1 (`rsu_eco1`) | release 1.2 (`rsu_spare`) | release 1.3 (`rsu_eco2`) |
+|---|---|---|---|---|---|
+| setup at SS 0.63 V 100 C, func, 1.0 GHz | 0 or better | +23.7 ps | +23.7 ps | +23.7 ps | +23.7 ps |
+| hold at FF, func, shift and capture | 0 or better | +4.9 ps | +1.5 ps | +1.5 ps | +1.5 ps (+1.465) |
+| shift and capture at 200 MHz, setup at SS | 0 or better | +2.04 ns | +2.04 ns | +2.04 ns | +2.04 ns |
+| throughput | 1.0 sample per lane per cycle | 1.000 | 1.000 | 1.000 | 1.000 |
+| standard cells | planned size 58,261 at `LANES` 4 (plan, section Size) | 58,261 placed, 49,083 synthesized | 58,334 placed, 73 added by the ECO | 59,283 placed, 949 spare and tie cells added | 59,283 placed, none added; 18 spares taken |
+| outline, die area | about 1.5 wide by 1 high; die at most 30,536 um2 | 211.788 x 144.18 um (30,536 um2) | unchanged | unchanged | unchanged |
+| SLVT share | at most 28% | 0% | 0% | 0% | 0% |
+| slice placement, routed | 95% within 1 um | 100% (1,544 of 1,544) | 100% | 100% | 100% |
+| static IR drop per rail at SS | within 3% | 2.46% (15.5 mV, VSS), supplies over the M9 pins | 2.46% | 2.46% | 2.46% |
+| power at the workload, estimate | | 69.98 mW, 53.8 mW of it the SRAMs' | 69.99 mW | 69.99 mW | 70.00 mW |
+| DRC, LVS | no error beyond a stock block's | 0 | 0 | 0, on the default draw and seven more | 0, on the default draw and seven more |
+| equivalence with the RTL | proved | 9,584 of 9,584 registers | 9,594 of 9,594 registers of the patched RTL | as 1.1 | 9,474 of 9,474 registers against the synthesis of revision 3; against the RTL by the project's check (the sign-off's rtl check is open) |
+| scan | 16 chains, never mixing clocks | 16 chains, every bit shifted | 16 chains, 10 flops added, every bit shifted | as 1.1, no spare on a chain | 16 chains, 4 spare flops added to chains 2 and 3, every bit shifted |
+| register slices at every stream and AXI4-Lite channel | no input-to-output path | none in func | none in func | none in func | none in func |
+| change: cells added, removed, moved; nets rerouted | from the change | | 73, 0, 0; 171 (at most 173) | 949, 0, 0; 199 (at most 219) | 0, 0, 0; 39 (at most 39) |
+| spare islands | every register within 20 um of one (plan, section Spare cells) | | | 73 islands, worst 19.17 um | 73 islands, 18 spares taken; 15 registers beyond 20 um of a free flop, NAND2, inverter or OAI21 |
+| masks changed | metal and vias alone (ECO 2) | | | | 7: V1, M2, V2, M3, V3, M4, V4 |
 
 Run records and the table of runs are in `runs/`: `runs/closure.rst` for
 release 1.0, `runs/eco1.rst` for the ECO, `runs/spares.rst` for the spare
-islands, the sign-off log of run 14 in `runs/excerpts/signoff_run14.txt`,
+islands, `runs/eco2.rst` for ECO 2, the sign-off log of run 14 in `runs/excerpts/signoff_run14.txt`,
 and the worst paths of each class in `runs/excerpts/paths_classes.txt`.
 
 ## Hand-off
 
 `views/` holds the LEF, the Liberty models at SS and FF and the SDCs of
 the three modes of release 1.0, `views/rsu_eco1/` those of release 1.1 and
-`views/rsu_spare/` those of release 1.2, the tape-out database; the
-sign-off holds each equal to the one that `make views`, `make views-eco1`
-or `make views-spare` rebuilds. GDS, netlist, SPEF and the slice report are
-built into `build/rsu/views/`, `build/eco1/views/` and
-`build/spare/views/`. The integration notes (`doc/integration.rst`) give
-the views, the pins and what changes for an integrator from 1.0 to 1.1 and
-from 1.1 to 1.2, with the pin tables in `doc/pins.rst`. The
-interface manual of revision 2 is the patch `eco/eco1/interface.patch`,
-which `make eco1-source` applies to `build/eco1/src/doc/interface.rst`.
+`views/rsu_spare/` those of release 1.2, the tape-out database of revision
+2, and `views/rsu_eco2/` those of release 1.3; the sign-off holds each
+equal to the one that `make views`, `make views-eco1`, `make views-spare`
+or `make views-eco2` rebuilds. GDS, netlist, SPEF and the slice report are
+built into `build/rsu/views/`, `build/eco1/views/`, `build/spare/views/`
+and `build/eco2/views/`. The integration notes (`doc/integration.rst`) give
+the views, the pins and what changes for an integrator from one release to
+the next, and for the mask order from 1.2 to 1.3, with the pin tables in
+`doc/pins.rst`. The interface manuals of revisions 2 and 3 are the patches
+`eco/eco1/interface.patch` and `eco/eco2/interface.patch`, which `make
+eco1-source` and `make eco2-source` apply under `build/eco1/src/doc/` and
+`build/eco2/src/doc/`.
+
+Found in the review of release 1.2 and dealt with in release 1.3: the
+goals of ECO 2 stand in the plan (section Metal-only ECO 2), committed
+before its first sign-off run; its first rerouting goal, 34 nets, left out
+bit 0 of `ID`, which a partial sign-off run showed, and the plan and goal
+took it in (39 nets, all met). Its timing decisions come from the
+sign-off's extractor (`make eco2-timing` and the sign-off: hold +1.465 ps
+at FF). The two chains that take spare flops, with only `QN`, are proved by
+the scan shift bench on the renewed chain listing, whose inversion count
+each flop changes by one. CI runs the front end of `rsu_eco2`, and only
+reads the configuration of `rsu_spare`, whose design file and bench are
+those of `rsu_eco1`, so that its front end would repeat that run exactly.
+The revision-3 bench puts events of all three sticky kinds on the edge
+where the core reset ends (`tb/README.rst`, section Revision 3).
 
 Found in the review of release 1.1 and dealt with in release 1.2: `make -n
 signoff` ran the sign-off, and now runs nothing (`make signoff-dry-check`,
@@ -120,11 +154,15 @@ Known limits of the releases:
   draw; windows outside every draw are unjudged.
 - The flow's own timing reads hold at FF up to 4 ps better than the
   sign-off, because the router extracts its own parasitics. The flow of
-  releases 1.0 and 1.1 keeps it, and only the timing table of release 1.2
-  uses the sign-off's extractor. The hold margin of releases 1.1 and 1.2 is
-  +1.5 ps.
+  releases 1.0 and 1.1 keeps it, and only the timing tables of releases 1.2
+  and 1.3 use the sign-off's extractor. The hold margin of releases 1.1 and
+  1.2 is +1.5 ps, and of release 1.3 +1.465 ps.
+- After ECO 2, islands 53 and 63 offer no flop, NAND2, inverter or OAI21,
+  so 15 registers have those kinds only beyond 20 um, up to 22.275 um
+  (`runs/eco2.rst`).
 - A spare flop has only `QN`, so a chain that takes one changes its
-  inversion count, and a later metal change must renew the chain listing.
+  inversion count, and a metal change must renew the chain listing, as
+  ECO 2 does.
 - The hand-off SDC states `-max` budgets from the SS clock arrival and
   `-min` budgets from the FF one, so it serves setup at SS and hold at FF.
 - In capture the tester must hold both resets inactive, so no pattern can
@@ -139,8 +177,10 @@ the whole RTL at full size, the self-checking testbench, constraints for
 func, shift and capture, the flow from synthesis to GDS with scan, slices,
 clock tree, routing and a scripted ECO stage, the hand-off views with their
 checks, sign-off of release 1.0, ECO 1 (revision 2) with its own
-patches, ECO script, layout stage, views and sign-off, and the spare
-islands of release 1.2 with their plan, stage, check, views and sign-off.
+patches, ECO script, layout stage, views and sign-off, the spare
+islands of release 1.2 with their plan, stage, check, views and sign-off,
+and ECO 2 (revision 3) in spares and metal with its patches, bench, plan,
+stage, own checks, views and all sign-off checks but one (below).
 
 Open, and listed where they stand:
 
@@ -155,7 +195,16 @@ Open, and listed where they stand:
   the edge where the core reset rises.
 - The rerouting goal of release 1.2 allows two neighbours an island. It was
   set after a first goal of one an island was missed.
-- `signoff/pending` is empty.
+- The sign-off's rtl check of `rsu_eco2` pairs no RTL register with the
+  four spare flops that hold the history of revision 3, and then fails six
+  multiplier registers that no ECO touched. It is the one row of
+  `signoff/pending`, a tool item: the check passes on a copy of the final
+  DEF with only those four instances named as the RTL names them, and `make
+  equivalence-eco2` proves every register of the final netlist against the
+  revision-3 RTL in its stead. `rsu_eco2` therefore reads SIGNOFF OPEN, and
+  release 1.3 is not signed off with the release bars.
+- The revision-3 bench runs 55 s in the sign-off, and no run of it puts an
+  event on the last edge before the core reset asserts.
 
 ## Building and testing
 
@@ -170,9 +219,13 @@ SLVT count, the slice rule and the port-to-port path check with their
 self-tests on faulty inputs, the equivalence check of the placed netlist
 and the early sign-off checks on the placed DEF. For revision 2 it applies
 the patches (`make eco1-source`), runs the patched model's tests and
-`signoff run signoff/rsu_eco1.toml --only lock,design,bench`, then the same
-run of `signoff/rsu_spare.toml`, and checks that `make -n signoff` runs
-nothing (`make signoff-dry-check`).
+`signoff run signoff/rsu_eco1.toml --only lock,design,bench`. Release 1.2
+has the design file and bench of revision 2, so that run would repeat
+exactly, and CI only reads its configuration (`signoff validate
+signoff/rsu_spare.toml`). For revision 3 it applies the patches (`make
+eco2-source`) and runs `signoff run signoff/rsu_eco2.toml --only
+lock,design,bench`. Last it checks that `make -n signoff` runs nothing
+(`make signoff-dry-check`).
 
 `make` builds the GDS of release 1.0 from the RTL; `make views` writes its
 hand-off views (GDS, LEF, Liberty at SS and FF, SPEF, netlist, SDC of each
@@ -185,10 +238,18 @@ spare-final` adds the spare islands to the ECO's final database in
 `build/spare/` (`flow/spares.tcl`, then the base repair round, the final
 netlist and the GDS), `make views-spare` writes their views, `make
 spare-check` holds them to the plan and `make spare-timing` times releases
-1.1 and 1.2 with the sign-off's extractor. `make signoff` rebuilds what
+1.1 and 1.2 with the sign-off's extractor. `make eco2-final` makes revision
+3 on that in `build/eco2/`: the change of `eco/eco2/netlist.tcl` in the
+stage `flow/eco_metal.tcl`, which holds every other wire and routes the
+change on the layers of `eco/eco2/layers.tcl`, then the final netlist and
+the GDS, with no repair round; `make views-eco2` writes its views, `make
+masks-eco2` lists the masks that differ from release 1.2, `make
+equivalence-eco2` proves the netlist against revision 3 and `make
+eco2-timing` times releases 1.2 and 1.3. `make signoff` rebuilds what
 changed and runs, for each level, the sign-off command and then the
 project's own checks (`own-signoff`, `own-signoff-eco1`,
-`own-signoff-spare`), the abstract and timing-model checks among them; `SIGNOFF_FLAGS=--release`
+`own-signoff-spare`, `own-signoff-eco2`), the abstract and timing-model
+checks among them; `SIGNOFF_FLAGS=--release`
 adds the release bars. `make path-excerpts RUN='sign-off run N'` writes
 the worst paths of each class from the last sign-off output, and `make
 liberty-check-record` copies the timing-model table to `runs/`. Every
@@ -216,8 +277,8 @@ and roles are listed in `tools/README.rst`.
 | `flow/` | one script per stage and the settings by stage |
 | `tools/` | the tool include, the synthesis script, the router's hooks, tool versions |
 | `scripts/` | CI, own checks, hand-off SDC, view checks, path classes, GDS merge, pictures, pin tables |
-| `signoff/` | sign-off configurations of the three releases, locked limits, open items |
-| `eco/` | ECO 1: patches of RTL, model, testbench and interface manual, the ECO script, its make rules; the make rules of the spare islands |
+| `signoff/` | sign-off configurations of the four releases, locked limits, open items |
+| `eco/` | ECO 1 and ECO 2: patches of RTL, model, testbench and interface manual, the ECO scripts, their make rules; the make rules of the spare islands |
 | `doc/` | plan, interface manual, integration notes, pin tables, design review |
-| `views/` | committed hand-off LEF, Liberty models and SDCs of release 1.0, generated by `make views`, of release 1.1 in `views/rsu_eco1/` (`make views-eco1`) and of release 1.2 in `views/rsu_spare/` (`make views-spare`) |
+| `views/` | committed hand-off LEF, Liberty models and SDCs of release 1.0, generated by `make views`, of release 1.1 in `views/rsu_eco1/` (`make views-eco1`), of release 1.2 in `views/rsu_spare/` (`make views-spare`) and of release 1.3 in `views/rsu_eco2/` (`make views-eco2`) |
 | `runs/` | table of runs, run records, report excerpts |
