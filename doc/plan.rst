@@ -856,8 +856,9 @@ New wires follow global routes on M2 to M4 and reach pins on M1. The tie
 nets reach M4 in release 1.2, and a branch may join a wire of its net on M5
 with a V4 cut, so the change may use M1, V1, M2, V2, M3, V3, M4, V4 and M5:
 nine masks, with M6 to M9, V5 to V9 and every base layer unchanged. The
-sign-off's frozen check holds the layout to this list, and the GDS of
-release 1.3 is compared with that of release 1.2 layer by layer.
+sign-off's frozen check holds the wires and vias of V5 to M9 and the base
+layers as they are, and the GDS of release 1.3 is compared with that of
+release 1.2 layer by layer.
 
 Goals
 ~~~~~
