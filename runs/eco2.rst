@@ -299,6 +299,77 @@ a NOR2 and the OAI21, so 15 registers near them no longer have those kinds
 within 20 um. A later change there reaches farther, to island 64 for the
 worst of them.
 
+DRC windows
+-----------
+
+The sign-off's drc check runs the deck on a draw of 66 of the die's 330
+windows. On the final GDS of release 1.3 it ran in sign-off run 15 on the
+default draw and alone (``signoff run signoff/rsu_eco2.toml --only drc
+--seed N --out DIR``) on seven further draws, all on the build of commit
+7d270dd. Nothing is waived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - markers beyond a stock block's
+     - markers in rules that stock blocks break too
+     - result
+   * - default (run 15)
+     - 66
+     - 0
+     - 21,195
+     - PASS
+   * - ``--seed 2``
+     - 66
+     - 0
+     - 21,701
+     - PASS
+   * - ``--seed 3``
+     - 66
+     - 0
+     - 21,547
+     - PASS
+   * - ``--seed 4``
+     - 66
+     - 0
+     - 21,269
+     - PASS
+   * - ``--seed 5``
+     - 66
+     - 0
+     - 22,044
+     - PASS
+   * - ``--seed 6``
+     - 66
+     - 0
+     - 21,940
+     - PASS
+   * - ``--seed 7``
+     - 66
+     - 0
+     - 21,674
+     - PASS
+   * - ``--seed 8``
+     - 66
+     - 0
+     - 22,569
+     - PASS
+
+The check leaves a clip of each window it judged. ``scripts/drc_windows.py``
+places each clip in the window of the 22 x 15 grid that its cells cover
+most and lists the windows of every draw
+(``runs/excerpts/eco2_drc_windows.txt``). The eight draws judged at least
+186 distinct windows of 330; in four draws the script put two clips in one
+window, so a few more may have been judged. Every window that holds a
+spare of the change was judged: c4r11 and c5r11 (island 53) in the default
+draw and in seeds 4, 5 and 6, c6r12 (island 63) in the default draw and
+seed 2, and c7r13 (islands 63 and 64) in seeds 2, 3, 6, 7 and 8. The
+script places the spares, not the new wires, which run within a few um of
+them and may cross into a neighbouring window. About 140 windows are
+unjudged.
+
 Not checked
 -----------
 

@@ -149,9 +149,11 @@ Known limits of the releases:
 - The IR drop is that of the block alone, fed over its M9 strap pins; the
   SoC's bump map and its share of the 3% are not known here.
 - The sign-off DRC judges a draw of 66 of the die's 330 windows. For
-  releases 1.0 and 1.2 eight draws on the final GDS passed
-  (`runs/closure.rst`, `runs/spares.rst`), for release 1.1 the default
-  draw; windows outside every draw are unjudged.
+  releases 1.0, 1.2 and 1.3 eight draws on the final GDS passed
+  (`runs/closure.rst`, `runs/spares.rst`, `runs/eco2.rst`), for release 1.1
+  the default draw; windows outside every draw are unjudged. For release
+  1.3 the draws judged at least 186 windows, every window with a spare of
+  the change among them.
 - The flow's own timing reads hold at FF up to 4 ps better than the
   sign-off, because the router extracts its own parasitics. The flow of
   releases 1.0 and 1.1 keeps it, and only the timing tables of releases 1.2
