@@ -17,7 +17,11 @@ given in `Release 1.1`_. Release 1.2 (commit 56e5a0d), the tape-out
 database of revision 2, adds spare cells to the layout of 1.1 and passed
 sign-off run 14, made from a clean checkout of that commit, at all three
 levels (`Release 1.2`_). Release 1.3 is revision 3 in spare cells and
-metal on the database of 1.2 (`Release 1.3`_).
+metal on the database of 1.2 (`Release 1.3`_). It is not signed off: in
+sign-off run 17, made from a clean checkout of commit 48b3b2d with the
+release bars, it failed the sign-off's rtl check alone, a fault of that
+check that the project's equivalence check stands in for, while the
+other three levels passed again.
 
 Views
 -----
@@ -592,3 +596,13 @@ release 1.2 for ports, pins, outline, placement, base layers and clock
 trees, and for the wires and vias of V5 to M9. ``make eco2-final`` builds
 it from the final database of release 1.2, which stays buildable beside it
 with releases 1.0 and 1.1.
+
+In sign-off run 17 (commit 48b3b2d, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout with an empty build folder) ``rsu_eco2`` passed 30
+checks, the layout, timing, DRC, LVS, frozen and goal checks among them,
+and failed the rtl check, whose register matching pairs the same
+multiplier bit under two names. The item stands in ``signoff/pending`` as
+a fault of that check, and the project's equivalence check proves every
+register of the final netlist against the revision-3 RTL. Until the check
+passes, release 1.3 is a candidate and not signed off; release 1.2 stays
+the tape-out database of record.

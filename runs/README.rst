@@ -350,9 +350,66 @@ taps; the macros add 7,174 um2.
      - 8,728.6
      - ``eco2.rst``
 
+   * - sign-off run 16, clean checkout, ``make signoff SIGNOFF_FLAGS=--release`` on an earlier machine: SIGNOFF PASS for ``rsu``, ``rsu_eco1`` and ``rsu_spare``, SIGNOFF FAIL for ``rsu_eco2`` on ``rtl``; log lost, own checks not read
+     - ff3ed52
+     - four layouts, sign-off
+     - log lost
+     - log lost
+     - log lost
+     - log lost
+     - log lost
+     - log lost
+     - log lost
+     - ``eco2.rst``
+
+   * - sign-off run 17, clean checkout, ``make signoff SIGNOFF_FLAGS=--release``, ``rsu``, SIGNOFF PASS
+     - 48b3b2d
+     - GDS, sign-off, own checks
+     - 0 (worst +23.7)
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 58,261
+     - 8,593.5
+     - ``closure.rst``
+   * - sign-off run 17, ``rsu_eco1``, SIGNOFF PASS
+     - 48b3b2d
+     - ECO to GDS, sign-off, own checks
+     - 0 (worst +23.7)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 58,334
+     - 8,603.0
+     - ``eco1.rst``
+   * - sign-off run 17, ``rsu_spare``, SIGNOFF PASS
+     - 48b3b2d
+     - spares to GDS, sign-off, own checks
+     - 0 (worst +23.7)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 59,283
+     - 8,728.6
+     - ``spares.rst``
+   * - sign-off run 17, ``rsu_eco2``, SIGNOFF FAIL on ``rtl`` alone (tool item), every own check passed on all four layouts
+     - 48b3b2d
+     - metal change to GDS, sign-off, own checks
+     - 0 (worst +23.7)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 59,283
+     - 8,728.6
+     - ``eco2.rst``
+
 From sign-off run 1 on, WNS and hold come from the sign-off command with
 extracted parasitics and propagated clocks, and DRC is the sign-off deck's
 count beyond a stock block's. ``signoff.csv`` holds the main figures of ``rsu`` from run 4, written by
 ``signoff run signoff/rsu.toml --record``, with those of the timing checks
 renewed by run 9 for the capture mode, the figures of ``rsu_eco1`` from
-run 8, and those of ``rsu_spare`` from run 12. The record check of runs 5 to 7 compared their figures with run 4's.
+run 8, those of ``rsu_spare`` from run 12 and those of ``rsu_eco2`` from run 15. The record check of runs 5 to 7 compared their figures with run 4's.

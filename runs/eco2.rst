@@ -113,6 +113,36 @@ them, and it passes on release 1.2 with revision 2 as before. The project's
 equivalence check (``make equivalence-eco2``) proved the ECO netlist, with
 the same four names, equal to the revision-3 RTL, every register.
 
+Release runs 16 and 17
+----------------------
+
+Sign-off run 16 was ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit ff3ed52 with an empty build folder, on an earlier
+machine. Its summary gave SIGNOFF PASS for ``rsu`` (30 checks),
+``rsu_eco1`` (31) and ``rsu_spare`` (31), and SIGNOFF FAIL for
+``rsu_eco2``, 30 checks passed and rtl failed: the release bars count an
+item of ``signoff/pending`` as failed. The log was lost with that
+machine before its own checks were read, and no figure here comes from
+it.
+
+Sign-off run 17 was the same command from a clean checkout of commit
+48b3b2d beside the locked limits, with an empty build folder, on the
+present machine. It rebuilt all four layouts from the RTL and gave the
+same verdicts: SIGNOFF PASS for ``rsu`` (30), ``rsu_eco1`` (31) and
+``rsu_spare`` (31), and SIGNOFF FAIL for ``rsu_eco2`` on rtl alone (30
+passed). The rtl check left ``u_solver.u_mult.s1_rows[164]`` of its
+reading of the RTL and ``u_solver.u_mult.s1_rows[2][46]`` of the final
+netlist unpaired, and failed six registers of ``u_solver.u_mult``, as in
+run 15. Every own check passed on all four layouts: the scan shift of all
+16 chains, the SLVT share, the slice rule, the port-to-port paths, the
+floorplan check, the four-state check, the abstract and timing-model
+checks with their self-tests, and on release 1.3 the spare check with its
+self-test, the mask list (7 of 45 layers differ, each allowed) with its
+self-test, the equivalence with the revision-3 RTL and the timing from the
+sign-off's extractor. The figures equal those of run 15, and the checkout
+was left unmodified (``runs/excerpts/signoff_run17.txt``). Release 1.3 is
+therefore not signed off.
+
 Before and after
 ----------------
 

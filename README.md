@@ -25,7 +25,7 @@ shows the routed block.
 | 1.0 | 6ba1d52 | revision 1, the block as first signed off | sign-off runs 6 and 7, SIGNOFF PASS |
 | 1.1 | 6bad4b5 | revision 2 (`STATUS.clamped`, `ID` 0x52535502), an ECO on the final database of 1.0; the release 1.0 layout is rebuilt beside it, with a capture mode, `USE CLOCK` on the clock pins and the findings below | sign-off run 10, SIGNOFF PASS with the release bars for `rsu` and `rsu_eco1` |
 | 1.2 | 56e5a0d | revision 2 with 73 islands of spare cells, the tape-out database; added to the final database of 1.1, which stays buildable beside it with 1.0 | sign-off run 14, SIGNOFF PASS with the release bars for `rsu`, `rsu_eco1` and `rsu_spare` |
-| 1.3 | candidate, from commit 7d270dd on | revision 3 (a clear of `tile_framing` and `mv_reserved` meets their events as it meets clamps, `ID` 0x52535503), made on the database of 1.2 in 18 spare cells and seven masks (V1 to V4, M2 to M4) | sign-off run 15: SIGNOFF OPEN for `rsu_eco2`, every check passed but rtl, a tool item |
+| 1.3 | 48b3b2d, not signed off | revision 3 (a clear of `tile_framing` and `mv_reserved` meets their events as it meets clamps, `ID` 0x52535503), made on the database of 1.2 in 18 spare cells and seven masks (V1 to V4, M2 to M4) | sign-off run 17, `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS for `rsu`, `rsu_eco1` and `rsu_spare`, SIGNOFF FAIL for `rsu_eco2` on the rtl check alone, a tool item |
 
 No tag is kept: each release is named by its commit. A checkout of the
 release 1.3 commit builds all four: `make` builds the layout of release
@@ -48,26 +48,32 @@ change in green.
 
 ## Targets and results
 
-Releases 1.0 to 1.2 are **signed off** at commit 56e5a0d, release 1.2.
-Sign-off run 14, `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of that commit with an empty build folder, rebuilt the layout of
-release 1.0, the ECO on it and the spare islands on that, and gave SIGNOFF
-PASS with the release bars for `rsu` (30 checks passed), `rsu_eco1` (31)
-and `rsu_spare` (31), among them the lock, the rebuilt views, the goals and
-the record of `runs/signoff.csv`. The project's own checks passed on all
-three layouts, and the checkout was left unmodified. The same run on commit
-5edb56f (run 13) passed the sign-off of all three levels, but the
-floorplan check among the own checks counted the 146 spare flops as scan
-flops outside the chains.
+Releases 1.0 to 1.2 are **signed off**; release 1.3 is **not**. Sign-off
+run 17, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit 48b3b2d beside the locked limits with an empty build folder,
+rebuilt the layout of release 1.0 from the RTL, the ECO on it, the spare
+islands on that and ECO 2 on those, and gave SIGNOFF PASS with the release
+bars for `rsu` (30 checks passed), `rsu_eco1` (31) and `rsu_spare` (31).
+`rsu_eco2` passed 30 checks, among them frozen, the goals, equiv,
+gatesim, DRC, LVS and the record, and failed the rtl check alone. That
+check is open as a tool item (`signoff/pending`, see Status), and the
+release bars allow nothing open, so the level reads SIGNOFF FAIL. The
+project's own checks passed on all four layouts, the equivalence of the
+ECO 2 netlist with the revision-3 RTL among them, and the checkout was
+left unmodified (`runs/excerpts/signoff_run17.txt`). Later commits change
+the README, `runs/`, `doc/` and the wording of the pending reason alone.
 
-Release 1.3 (`rsu_eco2`) passed every sign-off check but one in sign-off
-run 15, the whole run of `signoff run signoff/rsu_eco2.toml --record` on
-commit 7d270dd: 29 checks passed, among them frozen, the goals, equiv,
-gatesim, DRC and LVS. The rtl check is open as a tool item
-(`signoff/pending`, see Status), so the level reads SIGNOFF OPEN and is not
-signed off with the release bars.
+Run 14, the same command on commit 56e5a0d (release 1.2), gave SIGNOFF
+PASS for the first three levels with every own check passing. Run 16, the
+same command on commit ff3ed52, gave the verdicts of run 17 on an earlier
+machine, but its log was lost with that machine, so its own checks were
+never read and no figure here comes from it. Sign-off run 15, the whole run of
+`signoff run signoff/rsu_eco2.toml --record` on commit 7d270dd, wrote the
+figures of `rsu_eco2` to `runs/signoff.csv`; it read SIGNOFF OPEN on the
+same rtl item.
 
-The figures below are those of runs 14 and 15. Paths and power through the
+The figures below are those of run 17 (commit 48b3b2d); runs 14 and 15
+gave the same. Paths and power through the
 SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | release 1.0 (`rsu`) | release 1.1 (`rsu_eco1`) | release 1.2 (`rsu_spare`) | release 1.3 (`rsu_eco2`) |
@@ -92,7 +98,7 @@ SRAMs rest on their typical-only views and are estimates.
 
 Run records and the table of runs are in `runs/`: `runs/closure.rst` for
 release 1.0, `runs/eco1.rst` for the ECO, `runs/spares.rst` for the spare
-islands, `runs/eco2.rst` for ECO 2, the sign-off log of run 14 in `runs/excerpts/signoff_run14.txt`,
+islands, `runs/eco2.rst` for ECO 2, the sign-off logs of runs 14 and 17 in `runs/excerpts/signoff_run14.txt` and `runs/excerpts/signoff_run17.txt`,
 and the worst paths of each class in `runs/excerpts/paths_classes.txt`.
 
 ## Hand-off
@@ -197,14 +203,19 @@ Open, and listed where they stand:
   the edge where the core reset rises.
 - The rerouting goal of release 1.2 allows two neighbours an island. It was
   set after a first goal of one an island was missed.
-- The sign-off's rtl check of `rsu_eco2` pairs no RTL register with the
-  four spare flops that hold the history of revision 3, and then fails six
-  multiplier registers that no ECO touched. It is the one row of
-  `signoff/pending`, a tool item: the check passes on a copy of the final
-  DEF with only those four instances named as the RTL names them, and `make
+- On `rsu_eco2` alone, the sign-off's rtl check reads the RTL a third
+  way, leaves one multiplier register unpaired on each side, the same bit
+  named `s1_rows[164]` in that reading and `s1_rows[2][46]` in the
+  netlist, and then fails six multiplier registers that no ECO touched. It is the one row of
+  `signoff/pending`, a tool item: the check passes on release 1.2 and on a
+  copy of the final DEF in which only the four spare flops that hold the
+  history of revision 3 carry the names that the RTL gives them, and `make
   equivalence-eco2` proves every register of the final netlist against the
-  revision-3 RTL in its stead. `rsu_eco2` therefore reads SIGNOFF OPEN, and
-  release 1.3 is not signed off with the release bars.
+  revision-3 RTL in its stead. The check's advice, a `[[retimed]]` entry,
+  would state a retiming that synthesis never made, and is not taken.
+  Sign-off run 17 gave the same result. `rsu_eco2` therefore reads
+  SIGNOFF FAIL with the release bars (SIGNOFF OPEN without them), and
+  release 1.3 is not signed off.
 - The revision-3 bench runs 55 s in the sign-off, and no run of it puts an
   event on the last edge before the core reset asserts.
 
