@@ -25,8 +25,11 @@ step() {
 }
 
 # python test runner for the reference model
+# (from the package index, or from the system's packages where python3 is
+# the system's own and refuses installs by pip)
 if ! python3 -c "import pytest" 2>/dev/null; then
-  python3 -m pip install --quiet pytest
+  python3 -m pip install --quiet pytest \
+    || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq python3-pytest; }
 fi
 
 mkdir -p build
