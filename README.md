@@ -61,7 +61,8 @@ release bars allow nothing open, so the level reads SIGNOFF FAIL. The
 project's own checks passed on all four layouts, the equivalence of the
 ECO 2 netlist with the revision-3 RTL among them, and the checkout was
 left unmodified (`runs/excerpts/signoff_run17.txt`). Later commits change
-the README, `runs/`, `doc/` and the wording of the pending reason alone.
+the README, `runs/`, `doc/`, the wording of the pending reason and the
+way CI installs its test runner alone.
 
 Run 14, the same command on commit 56e5a0d (release 1.2), gave SIGNOFF
 PASS for the first three levels with every own check passing. Run 16, the
@@ -238,7 +239,9 @@ exactly, and CI only reads its configuration (`signoff validate
 signoff/rsu_spare.toml`). For revision 3 it applies the patches (`make
 eco2-source`) and runs `signoff run signoff/rsu_eco2.toml --only
 lock,design,bench`. Last it checks that `make -n signoff` runs nothing
-(`make signoff-dry-check`).
+(`make signoff-dry-check`). On a clean checkout of commit f5a768e with an empty
+HOME the test command passed all 16 steps in 331 s, alone on the
+machine of sign-off run 17, within the 20 minutes set for it.
 
 `make` builds the GDS of release 1.0 from the RTL; `make views` writes its
 hand-off views (GDS, LEF, Liberty at SS and FF, SPEF, netlist, SDC of each
