@@ -21,13 +21,20 @@ KEEP_DATES := $(shell $(PYTHON) scripts/keep_dates.py $(BUILD)/dates.json)
 endif
 
 # libraries of the equivalence check: the slow views and the SRAMs
-EQ_LIBS := $(foreach vt,R L,$(foreach group,AO_$(vt)VT_SS_nldm_211120 INVBUF_$(vt)VT_SS_nldm_220122 \
+VTS ?= R L
+EQ_LIBS := $(foreach vt,$(VTS),$(foreach group,AO_$(vt)VT_SS_nldm_211120 INVBUF_$(vt)VT_SS_nldm_220122 \
 	OA_$(vt)VT_SS_nldm_211120 SIMPLE_$(vt)VT_SS_nldm_211120,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) \
 	$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
 	$(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib
 
-SETTINGS := flow/settings
-STAGE_ENV = REPORTS=$(REPORTS) SDC=constraints/func.sdc
+# The speed grade runs these rules again on its own sources, settings and
+# functional constraints, with a copy of the stage scripts beside its
+# settings.
+FLOW ?= flow
+SETTINGS ?= flow/settings
+FUNC_SDC ?= constraints/func.sdc
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
+STAGE_ENV = REPORTS=$(REPORTS) SDC=$(FUNC_SDC)
 
 .PHONY: signoff-dry-check own-signoff xcheck product-test picture-final all synth floorplan place cts route eco final gds views signoff check-floorplan check-floorplan-selftest \
 	slices congestion equivalence equivalence-final early picture images clean
@@ -38,72 +45,72 @@ $(REPORTS) $(LOGS):
 
 # synthesis
 synth: $(OUT)/1_synth.v
-$(OUT)/1_synth.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(SETTINGS)/common.tcl $(SETTINGS)/synth.tcl \
+$(OUT)/1_synth.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SETTINGS)/common.tcl $(SETTINGS)/synth.tcl \
 		| $(REPORTS) $(LOGS)
 	$(synth_recipe)
 
 # floorplan: outline, macros, pins and taps, then scan flops, then the power grid
 floorplan: $(OUT)/2_floorplan.odb
-$(OUT)/2_1_floorplan.odb: $(OUT)/1_synth.v flow/floorplan.tcl flow/session.tcl \
+$(OUT)/2_1_floorplan.odb: $(OUT)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW)/session.tcl \
 		$(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl $(SETTINGS)/scan.tcl
-	$(STAGE_ENV) NETLIST=$< DB_OUT=$@ $(call pnr_stage,flow/floorplan.tcl,$(LOGS)/2_1_floorplan.log)
+	$(STAGE_ENV) NETLIST=$< DB_OUT=$@ $(call pnr_stage,$(FLOW)/floorplan.tcl,$(LOGS)/2_1_floorplan.log)
 
-$(OUT)/2_2_scan.odb: $(OUT)/2_1_floorplan.odb flow/scan_swap.tcl flow/session.tcl \
+$(OUT)/2_2_scan.odb: $(OUT)/2_1_floorplan.odb $(FLOW)/scan_swap.tcl $(FLOW)/session.tcl \
 		$(SETTINGS)/common.tcl $(SETTINGS)/scan.tcl
-	$(STAGE_ENV) DB_IN=$< DB_OUT=$@ $(call pnr_stage,flow/scan_swap.tcl,$(LOGS)/2_2_scan.log)
+	$(STAGE_ENV) DB_IN=$< DB_OUT=$@ $(call pnr_stage,$(FLOW)/scan_swap.tcl,$(LOGS)/2_2_scan.log)
 
-$(OUT)/2_floorplan.odb: $(OUT)/2_2_scan.odb flow/pdn.tcl flow/session.tcl \
+$(OUT)/2_floorplan.odb: $(OUT)/2_2_scan.odb $(FLOW)/pdn.tcl $(FLOW)/session.tcl \
 		$(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl $(SETTINGS)/pdn.tcl
-	$(STAGE_ENV) DB_IN=$< DB_OUT=$@ $(call pnr_stage,flow/pdn.tcl,$(LOGS)/2_3_pdn.log)
+	$(STAGE_ENV) DB_IN=$< DB_OUT=$@ $(call pnr_stage,$(FLOW)/pdn.tcl,$(LOGS)/2_3_pdn.log)
 
 # placement with scan stitching and slices
 place: $(OUT)/3_place.odb
-$(OUT)/3_place.odb: $(OUT)/2_floorplan.odb flow/place.tcl flow/slices.tcl flow/session.tcl flow/hooks.tcl $(PNR_HOOKS) constraints/func.sdc \
+$(OUT)/3_place.odb: $(OUT)/2_floorplan.odb $(FLOW)/place.tcl $(FLOW)/slices.tcl $(FLOW)/session.tcl $(FLOW)/hooks.tcl $(PNR_HOOKS) $(FUNC_SDC) \
 		$(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl
 	$(STAGE_ENV) DB_IN=$< DB_OUT=$@ DEF_OUT=$(OUT)/3_place.def NETLIST_OUT=$(OUT)/3_place.v \
-		$(call pnr_stage,flow/place.tcl,$(LOGS)/3_place.log)
+		$(call pnr_stage,$(FLOW)/place.tcl,$(LOGS)/3_place.log)
 $(OUT)/3_place.def $(OUT)/3_place.v: $(OUT)/3_place.odb
 
 # what the stages after placement source beside their own script
-LAYOUT_SCRIPTS := flow/session.tcl flow/slices.tcl flow/measure.tcl flow/hooks.tcl $(PNR_HOOKS)
+LAYOUT_SCRIPTS := $(FLOW)/session.tcl $(FLOW)/slices.tcl $(FLOW)/measure.tcl $(FLOW)/hooks.tcl $(PNR_HOOKS)
 
 # clock trees, the SRAM clock branches and repair with propagated clocks
 cts: $(OUT)/4_cts.odb
-$(OUT)/4_cts.odb: $(OUT)/3_place.odb flow/cts.tcl $(LAYOUT_SCRIPTS) constraints/func.sdc \
+$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(FLOW)/cts.tcl $(LAYOUT_SCRIPTS) $(FUNC_SDC) \
 		$(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl
-	$(STAGE_ENV) DB_IN=$< DB_OUT=$@ $(call pnr_stage,flow/cts.tcl,$(LOGS)/4_cts.log)
+	$(STAGE_ENV) DB_IN=$< DB_OUT=$@ $(call pnr_stage,$(FLOW)/cts.tcl,$(LOGS)/4_cts.log)
 
 # global route with repair, detailed route and fill
 route: $(OUT)/5_route.odb
-$(OUT)/5_route.odb: $(OUT)/4_cts.odb flow/route.tcl $(LAYOUT_SCRIPTS) constraints/func.sdc \
+$(OUT)/5_route.odb: $(OUT)/4_cts.odb $(FLOW)/route.tcl $(LAYOUT_SCRIPTS) $(FUNC_SDC) \
 		$(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl
 	$(STAGE_ENV) DB_IN=$< DB_OUT=$@ DEF_OUT=$(OUT)/5_route.def SPEF_OUT=$(OUT)/5_route.spef \
-		$(call pnr_stage,flow/route.tcl,$(LOGS)/5_route.log)
+		$(call pnr_stage,$(FLOW)/route.tcl,$(LOGS)/5_route.log)
 $(OUT)/5_route.def $(OUT)/5_route.spef: $(OUT)/5_route.odb
 
 # a repair round on the routed design, which passes it on unchanged when
 # nothing fails
 eco: $(OUT)/6_eco.odb
-$(OUT)/6_eco.odb: $(OUT)/5_route.odb $(OUT)/5_route.spef flow/eco.tcl $(LAYOUT_SCRIPTS) constraints/func.sdc \
+$(OUT)/6_eco.odb: $(OUT)/5_route.odb $(OUT)/5_route.spef $(FLOW)/eco.tcl $(LAYOUT_SCRIPTS) $(FUNC_SDC) \
 		constraints/shift.sdc $(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl $(SETTINGS)/place.tcl \
 		$(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl
 	$(STAGE_ENV) SHIFT_SDC=constraints/shift.sdc DB_IN=$< SPEF_IN=$(OUT)/5_route.spef DB_OUT=$@ \
-		SPEF_OUT=$(OUT)/6_eco.spef $(call pnr_stage,flow/eco.tcl,$(LOGS)/6_eco.log)
+		SPEF_OUT=$(OUT)/6_eco.spef $(call pnr_stage,$(FLOW)/eco.tcl,$(LOGS)/6_eco.log)
 
 # final database, DEF and netlist, and the GDS with the kit's cells; the
 # SRAMs have no layout and stay empty
 final: $(OUT)/final.def $(OUT)/final.gds
 gds: final
-$(OUT)/final.def: $(OUT)/6_eco.odb flow/finish.tcl flow/measure.tcl $(SETTINGS)/common.tcl $(SETTINGS)/scan.tcl \
+$(OUT)/final.def: $(OUT)/6_eco.odb $(FLOW)/finish.tcl $(FLOW)/measure.tcl $(SETTINGS)/common.tcl $(SETTINGS)/scan.tcl \
 		$(SETTINGS)/route.tcl
 	REPORTS=$(REPORTS) DB_IN=$< DB_OUT=$(OUT)/final.odb DEF_OUT=$@ NETLIST_OUT=$(OUT)/final.v \
-		$(call pnr_stage,flow/finish.tcl,$(LOGS)/7_final.log)
+		$(call pnr_stage,$(FLOW)/finish.tcl,$(LOGS)/7_final.log)
 $(OUT)/final.odb $(OUT)/final.v: $(OUT)/final.def
 
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	$(foreach vt,R L,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach vt,$(VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_64x256.lef
-CELL_GDS := $(foreach vt,R L,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(OUT)/final.gds: $(OUT)/final.def scripts/gds_merge.py
 	$(PYTHON) scripts/gds_merge.py --def $< --top $(DESIGN) --tech $(PLATFORM)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeram.*' --out $@ \
@@ -122,36 +129,39 @@ views: $(VIEW_FILES)
 # mean clock arrival at the registers of a final layout, one file a mode and
 # corner (arrival_func_ss.txt): $(call arrival_rule,LAYOUT,VIEWS,LOGS,MODE,CORNER)
 define arrival_rule
-$(1)/arrival_$(4)_$(5).txt: $(1)/final.odb $(2)/$(DESIGN)_$(5).spef constraints/$(4).sdc scripts/clock_arrival.tcl \
+$(1)/arrival_$(4)_$(5).txt: $(1)/final.odb $(2)/$(DESIGN)_$(5).spef $(call mode_sdc,$(4)) scripts/clock_arrival.tcl \
 		$(SETTINGS)/common.tcl
-	MODE=$(4) CORNER=$(5) SDC=constraints/$(4).sdc SPEF=$(2)/$(DESIGN)_$(5).spef SETTINGS=$(SETTINGS) DB_IN=$$< \
+	MODE=$(4) CORNER=$(5) SDC=$(call mode_sdc,$(4)) SPEF=$(2)/$(DESIGN)_$(5).spef SETTINGS=$(SETTINGS) DB_IN=$$< \
 		ARRIVAL=$$@ $(call pnr_stage,scripts/clock_arrival.tcl,$(3)/8_views_arrival_$(4)_$(5).log)
 endef
 
 # The views of the final layout in LAYOUT (final.odb, final.v, final.gds),
 # for the release and for an ECO: $(call view_rules,LAYOUT,VIEWS,LOGS).
-# flow/views.tcl names build/rsu/final.odb in the stamp of each timing model,
+# $(FLOW)/views.tcl names build/rsu/final.odb in the stamp of each timing model,
 # so the stamp is set to the database that was read.
 define view_rules
 $(2):
 	mkdir -p $$@
-$(2)/$(DESIGN).lef: $(1)/final.odb flow/abstract.tcl $(SETTINGS)/common.tcl | $(2) $(3)
-	DB_IN=$$< VIEWS=$(2) $(call pnr_stage,flow/abstract.tcl,$(3)/8_views_lef.log)
-$(1)/model.sdc: constraints/func.sdc
+$(2)/$(DESIGN).lef: $(1)/final.odb $(FLOW)/abstract.tcl $(SETTINGS)/common.tcl | $(2) $(3)
+	DB_IN=$$< VIEWS=$(2) $(call pnr_stage,$(FLOW)/abstract.tcl,$(3)/8_views_lef.log)
+$(1)/model.sdc: $(FUNC_SDC)
 	grep -v set_driving_cell $$< > $$@
-$(2)/$(DESIGN)_%.lib $(2)/$(DESIGN)_%.spef: $(1)/final.odb $(1)/model.sdc flow/views.tcl \
+$(2)/$(DESIGN)_%.lib $(2)/$(DESIGN)_%.spef: $(1)/final.odb $(1)/model.sdc $(FLOW)/views.tcl \
 		$(SETTINGS)/common.tcl $(SETTINGS)/route.tcl | $(2) $(3)
-	DB_IN=$$< VIEWS=$(2) CORNER=$$* SDC=$(1)/model.sdc $(call pnr_stage,flow/views.tcl,$(3)/8_views_$$*.log)
+	DB_IN=$$< VIEWS=$(2) CORNER=$$* SDC=$(1)/model.sdc $(call pnr_stage,$(FLOW)/views.tcl,$(3)/8_views_$$*.log)
 	sed -i '1s|from build/$(DESIGN)/final.odb|from $(1)/final.odb|' $(2)/$(DESIGN)_$$*.lib
 $(2)/$(DESIGN).v: $(1)/final.v | $(2)
 	cp $$< $$@
 $(2)/$(DESIGN).gds: $(1)/final.gds | $(2)
 	cp $$< $$@
-$(2)/$(DESIGN)_slices.rpt: $(1)/final.odb flow/slices.tcl $(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl \
+$(2)/$(DESIGN)_slices.rpt: $(1)/final.odb $(FLOW)/slices.tcl $(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl \
 		$(SETTINGS)/place.tcl | $(2) $(3)
-	SLICE_DB=$$< SLICE_REPORT=$$@ $(call pnr_stage,flow/slices.tcl,$(3)/8_views_slices.log)
+	SLICE_DB=$$< SLICE_REPORT=$$@ $(call pnr_stage,$(FLOW)/slices.tcl,$(3)/8_views_slices.log)
 $(foreach mode,$(MODES),$(foreach corner,ss ff,$(eval $(call arrival_rule,$(1),$(2),$(3),$(mode),$(corner)))))
-$(2)/%.sdc: constraints/%.sdc $(1)/arrival_%_ss.txt $(1)/arrival_%_ff.txt scripts/handoff_sdc.tcl | $(2)
+$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,$(1),$(2),$(mode))))
+endef
+define handoff_sdc_rule
+$(2)/$(3).sdc: $(call mode_sdc,$(3)) $(1)/arrival_$(3)_ss.txt $(1)/arrival_$(3)_ff.txt scripts/handoff_sdc.tcl | $(2)
 	SDC_IN=$$< ARRIVAL_SS=$$(word 2,$$^) ARRIVAL_FF=$$(word 3,$$^) DB_NAME=$(1)/final.odb SDC_OUT=$$@ \
 		tclsh scripts/handoff_sdc.tcl
 endef
@@ -195,12 +205,12 @@ product-test: rtl/rsu_product.sv tb/rsu_product_tb.sv
 DB ?= $(OUT)/3_place.odb
 slices: | $(REPORTS) $(LOGS)
 	SLICE_DB=$(DB) SLICE_REPORT=$(REPORTS)/slices_$(notdir $(basename $(DB))).rpt \
-		$(call pnr_stage,flow/slices.tcl,$(LOGS)/slices.log)
+		$(call pnr_stage,$(FLOW)/slices.tcl,$(LOGS)/slices.log)
 	cat $(REPORTS)/slices_$(notdir $(basename $(DB))).rpt
 
 # trial global route of the placed design
 congestion: $(OUT)/3_place.odb | $(REPORTS) $(LOGS)
-	SETTINGS=$(SETTINGS) REPORTS=$(REPORTS) DB_IN=$< $(call pnr_stage,flow/congestion.tcl,$(LOGS)/3_place_congestion.log)
+	SETTINGS=$(SETTINGS) REPORTS=$(REPORTS) DB_IN=$< $(call pnr_stage,$(FLOW)/congestion.tcl,$(LOGS)/3_place_congestion.log)
 	sed -n '/GRT-0096/,/GRT-9011/p' $(LOGS)/3_place_congestion.log | tee $(REPORTS)/3_place_groute.rpt
 
 # the project's own checks: scan shift, SLVT share, slice rule

@@ -77,7 +77,7 @@ slice-rule-selftest: $(OUT)/3_place.def | $(LOGS)
 	rm -rf $(BAD_SLICES) && mkdir -p $(BAD_SLICES)
 	python3 tests/cases/bad_slices/make_bad.py $(OUT)/3_place.def $(BAD_SLICES)/3_place.def
 	SLICE_DB=$(BAD_SLICES)/3_place.def SLICE_REPORT=$(BAD_SLICES)/slices.rpt \
-		$(call pnr_stage,flow/slices.tcl,$(BAD_SLICES)/slices.log)
+		$(call pnr_stage,$(FLOW)/slices.tcl,$(BAD_SLICES)/slices.log)
 	if $(call slice_verdict,$(BAD_SLICES)/slices.rpt) > $(BAD_SLICES)/slice_rule.log; then \
 		echo "slice-rule passed a faulty placement"; exit 1; fi
 	grep -E '^FIGURE slice_rule_pct ([0-8][0-9]|9[0-4])\.' $(BAD_SLICES)/slice_rule.log
@@ -88,7 +88,7 @@ own-checks-selftest: scan-shift-selftest vt-share-selftest slice-rule-selftest p
 # R10: no path from an input port to an output port, on any DEF:
 # $(call port_paths,DEF,REPORT,LOG)
 define port_paths
-	DEF=$(1) SDC=constraints/func.sdc SETTINGS=$(SETTINGS) REPORT=$(2) \
+	DEF=$(1) SDC=$(FUNC_SDC) SETTINGS=$(SETTINGS) REPORT=$(2) \
 		$(OPENROAD) -no_splash -no_init -exit scripts/port_paths.tcl > $(3) 2>&1; \
 		status=$$?; tail -1 $(3); exit $$status
 endef

@@ -18,7 +18,7 @@ $(PATHS)/classes/%.tsv: path-classes ;
 # worst paths of each class in one mode and corner, held against the sign-off's figures
 $(PATHS)/paths_%.rpt: $(PATHS)/classes/%.tsv scripts/path_report.tcl
 	SETTINGS=$(SETTINGS) SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_LIBERTY=$(abspath $(SIGNOFF_LIBERTY)) \
-		MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
+		MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SDC=$(call mode_sdc,$(word 1,$(subst _, ,$*))) \
 		CLASSES=$< REPORT=$@.part EXCERPT=$(PATHS)/paths_$*.txt RUN="$(RUN)" \
 		$(OPENROAD) -no_splash -no_init -threads $(PATH_THREADS) -exit scripts/path_report.tcl > $(PATHS)/paths_$*.log 2>&1; \
 		status=$$?; tail -1 $(PATHS)/paths_$*.log; [ $$status -eq 0 ] && mv $@.part $@
@@ -59,7 +59,7 @@ path-report-selftest: $(PATHS)/classes/func_SS.tsv
 	awk -F'\t' -v OFS='\t' '$$1 == "class" && $$3 == "solver recurrence" { moved = $$2 } \
 		$$1 == "row" && $$2 == moved { $$3 = sprintf("%.6f", $$3 + 0.005) } { print }' $< > $(PATHS)/bad_func_SS.tsv
 	if SETTINGS=$(SETTINGS) SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_LIBERTY=$(abspath $(SIGNOFF_LIBERTY)) MODE=func CORNER=SS \
-		SDC=constraints/func.sdc CLASSES=$(PATHS)/bad_func_SS.tsv REPORT=$(PATHS)/bad_func_SS.rpt \
+		SDC=$(FUNC_SDC) CLASSES=$(PATHS)/bad_func_SS.tsv REPORT=$(PATHS)/bad_func_SS.rpt \
 		EXCERPT=$(PATHS)/bad_func_SS.txt $(OPENROAD) -no_splash -no_init -threads $(PATH_THREADS) \
 		-exit scripts/path_report.tcl > $(PATHS)/bad_func_SS.log 2>&1; then \
 		echo "path-report passed figures 5 ps away from its own"; exit 1; fi
