@@ -16,8 +16,8 @@ pnr_stage = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(PNR_THREADS) -no_splash -ex
 
 # synthesis into $@ from $(RTL_FILES), with stages kept for the equivalence check
 define synth_recipe
-	SETTINGS=flow/settings SYNTH_THREADS=$(SYNTH_THREADS) LANES=$(LANES) \
-	RTL_FILES="$(RTL_FILES)" SDC=constraints/func.sdc STAGES=$(OUT)/synth_stages \
+	SETTINGS=$(SETTINGS) SYNTH_THREADS=$(SYNTH_THREADS) LANES=$(LANES) \
+	RTL_FILES="$(RTL_FILES)" SDC=$(FUNC_SDC) STAGES=$(OUT)/synth_stages \
 	REPORTS=$(REPORTS) NETLIST=$@ \
 	$(SYNTH) tools/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
 	grep -E 'FLOW-040|^cells|^registers|^area|worst slack' $(LOGS)/1_synth.log > $(REPORTS)/1_synth.metrics
