@@ -91,17 +91,19 @@ $(OUT)/5_route.def $(OUT)/5_route.spef: $(OUT)/5_route.odb
 # a repair round on the routed design, which passes it on unchanged when
 # nothing fails
 eco: $(OUT)/6_eco.odb
-$(OUT)/6_eco.odb: $(OUT)/5_route.odb $(OUT)/5_route.spef $(FLOW)/eco.tcl $(LAYOUT_SCRIPTS) $(FUNC_SDC) \
+ECO_SPEF ?= $(OUT)/5_route.spef
+$(OUT)/6_eco.odb: $(OUT)/5_route.odb $(ECO_SPEF) $(FLOW)/eco.tcl $(LAYOUT_SCRIPTS) $(FUNC_SDC) \
 		constraints/shift.sdc $(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl $(SETTINGS)/place.tcl \
 		$(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl
-	$(STAGE_ENV) SHIFT_SDC=constraints/shift.sdc DB_IN=$< SPEF_IN=$(OUT)/5_route.spef DB_OUT=$@ \
+	$(STAGE_ENV) SHIFT_SDC=constraints/shift.sdc DB_IN=$< SPEF_IN=$(ECO_SPEF) DB_OUT=$@ \
 		SPEF_OUT=$(OUT)/6_eco.spef $(call pnr_stage,$(FLOW)/eco.tcl,$(LOGS)/6_eco.log)
 
 # final database, DEF and netlist, and the GDS with the kit's cells; the
 # SRAMs have no layout and stay empty
 final: $(OUT)/final.def $(OUT)/final.gds
 gds: final
-$(OUT)/final.def: $(OUT)/6_eco.odb $(FLOW)/finish.tcl $(FLOW)/measure.tcl $(SETTINGS)/common.tcl $(SETTINGS)/scan.tcl \
+FINAL_FROM ?= $(OUT)/6_eco.odb
+$(OUT)/final.def: $(FINAL_FROM) $(FLOW)/finish.tcl $(FLOW)/measure.tcl $(SETTINGS)/common.tcl $(SETTINGS)/scan.tcl \
 		$(SETTINGS)/route.tcl
 	REPORTS=$(REPORTS) DB_IN=$< DB_OUT=$(OUT)/final.odb DEF_OUT=$@ NETLIST_OUT=$(OUT)/final.v \
 		$(call pnr_stage,$(FLOW)/finish.tcl,$(LOGS)/7_final.log)
@@ -219,6 +221,9 @@ include scripts/checks.mk
 # the worst paths of each class from a sign-off output, for the run record
 include scripts/paths.mk
 
+# The releases after 1.0 build on its layout; the speed grade's own make
+# (GRADE set) reads none of them.
+ifeq ($(GRADE),)
 # ECO 1: patched sources, the ECO stages on the final database, its views
 # and own checks
 include eco/eco1.mk
@@ -233,6 +238,10 @@ include eco/spare_views.mk
 include eco/eco2.mk
 include eco/eco2_views.mk
 include eco/eco2_checks.mk
+endif
+
+# the speed grade at 1.2 GHz, laid out afresh from revision 3
+include g12/g12.mk
 
 # The whole sign-off of release 1.0, of the ECO on it, of the spare-cell
 # layout and of ECO 2: the command on each final layout, then the project's

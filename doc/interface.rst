@@ -609,3 +609,44 @@ Resets
      - The pass-through keeps passing data.
 
 A job in the queue is never started twice, and no reset starts or ends a job.
+
+Speed grade 1.2 GHz
+-------------------
+
+The speed grade is the block of revision 3 (``ID`` 0x52535503) laid out for
+a faster core clock. Ports, registers, function and footprint are those of
+revision 3, and only the clocks and the timing views differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - speed grade
+   * - ``clk``
+     - 1.2 GHz (833 ps)
+   * - ``cfg_clk``
+     - 600 MHz (1,666 ps), divided from ``clk`` at the SoC clock controller,
+       with every rising edge on a rising edge of ``clk``
+   * - scan shift and capture
+     - 200 MHz (5 ns)
+   * - clock uncertainty
+     - 30 ps for setup, 10 ps for hold
+   * - timing
+     - setup at SS (0.63 V, 100 C), hold at SS and FF, in func, shift and
+       capture, with the on-chip variation derates of the 1.0 GHz block
+   * - throughput
+     - at least one sample per lane per cycle on the workload at 833 ps
+
+The port budgets are the neighbours' own delays, so they stay in ps as at
+1.0 GHz: tile stream 550 ps, vectors 500 ps, pixels 450 ps, pass-through
+400 ps in and 400 ps out, AXI4-Lite 1,000 ps each way and scan 2,500 ps.
+The pass-through keeps exactly two register stages.
+
+The die is 211.788 by 144.18 um, with every pin at the place, on the layer
+and in the order of the 1.0 GHz block. Signals use M1 to M7 and supplies M8
+and M9. The block keeps ``LANES`` at 4 and its nine SRAMs. SLVT cells make
+up at most 28% of the cells and LVT has no limit. The static IR drop stays
+within 3% on each rail at SS, at the power of the workload at 1.2 GHz with
+3.6 mW in each tile SRAM and 4.8 mW in the knot memory. The tape-out
+database of the grade has 16 scan chains, a capture mode, and islands of
+spare cells with every register within 20 um of one.

@@ -871,3 +871,204 @@ Goals
   on the read register of ``ID``, and the change and this goal took it in.
 * Timing at SS and FF in func, shift and capture, setup and hold, from the
   sign-off's extractor, at or above 0.
+
+Speed grade 1.2 GHz
+-------------------
+
+The speed grade ``rsu_g12`` is revision 3 laid out afresh from its RTL with
+``clk`` at 833 ps and ``cfg_clk`` at 1,666 ps, on the die, pins and layers of
+release 1.3, so that the SoC floorplan takes either block. Its targets are
+those of the interface manual (section Speed grade 1.2 GHz). This section
+was written before the first synthesis at 833 ps, and the run record of the
+grade (``runs/g12.rst``) gives what came of it.
+
+Path classes
+~~~~~~~~~~~~
+
+The table takes the worst setup slack of each class at SS in func from
+sign-off run 4 (release 1.0, 1,000 ps) and subtracts the 167 ps by which
+the period shrinks. That holds for the crossings too, since every path
+between ``clk`` and ``cfg_clk`` is timed as one core period, and for the
+ports, whose budgets are the neighbours' own delays and stay fixed in ps.
+The scan ports keep half a period in func, 416 ps against 500, so their
+paths lose 83 ps. The SRAM paths carry their 10% derate on the SRAMs' own
+delays in both columns. Classes with more than 100 ps left at 833 ps are
+left out: the AXI4-Lite ports, the pass-through ports and stages, the
+scan chain links, the resets, the tile SRAM read and the knot memory
+write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - slack at 1,000 ps (run 4)
+     - at 833 ps, same delays
+   * - resampler
+     - +23.7
+     - -143.3
+   * - solver recurrence
+     - +31.2
+     - -135.8
+   * - vector binning
+     - +41.3
+     - -125.7
+   * - row interpolator
+     - +47.7
+     - -119.3
+   * - temporal smoother
+     - +47.8
+     - -119.2
+   * - resampler, from other units
+     - +83.8
+     - -83.2
+   * - pixel stream inputs (``m_pix_tready``)
+     - +88.6
+     - -78.4
+   * - vector stream inputs
+     - +112.3
+     - -54.7
+   * - tile stream inputs
+     - +115.0
+     - -52.0
+   * - tile stream outputs
+     - +124.3
+     - -42.7
+   * - knot memory, other
+     - +137.6
+     - -29.4
+   * - tile buffer, other
+     - +137.6
+     - -29.4
+   * - vector stream outputs
+     - +152.6
+     - -14.4
+   * - cfg_clk to clk
+     - +227.7
+     - +60.7
+   * - tile SRAM write
+     - +275.1
+     - +108.1
+   * - pixel stream outputs
+     - +274.4
+     - +107.4
+   * - scan outputs (func)
+     - +221.3
+     - +137.8
+   * - knot memory read
+     - +325.2
+     - +158.2
+
+Thirteen classes fail with the delays of release 1.0, by up to 143 ps, or
+15% of the path. Release 1.0 met 1,000 ps with RVT on 91% of its cells
+(44,876 of 49,083 synthesized cells), so the gain of a faster Vt is open
+on nearly every path. The port classes cannot buy time from the period:
+an input with a 550 ps budget leaves 253 ps for the port buffer, the logic
+and the setup of the first register, against about 305 ps in release 1.0.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+The kit's Liberty at SS (0.63 V, 100 C), with an input slew of 20 ps and a
+load of 2.88 fF, gives these delays, averaged over the rising and falling
+output, and the leakage of each cell in all states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - RVT
+     - LVT
+     - SLVT
+   * - NAND2x1, input to output
+     - 29.5 ps
+     - 23.1 ps
+     - 19.0 ps
+   * - DFFHQNx1, clock to output
+     - 95.1 ps
+     - 70.9 ps
+     - 56.6 ps
+   * - NAND2x1, leakage
+     - 1.0 nW
+     - 7.2 nW
+     - 46.3 nW
+   * - DFFHQNx1, leakage
+     - 3.1 nW
+     - 21.5 nW
+     - 137.4 nW
+
+LVT gains 22% over RVT on the NAND2 and 25% on the flop, and SLVT gains
+another 18% and 20% over LVT, at 6.4 times its leakage. LVT alone covers
+the 15% that the logic classes need, so it is the grade's main library and
+has no limit. Synthesis maps to RVT and LVT alone, with every SLVT cell on
+its dont_use list, and chooses LVT where the clock needs it. SLVT comes in
+only through the Vt swaps of timing repair in layout, on the paths that
+still fail, which are expected to be the port inputs and the deepest
+products of the resampler and the solver: a few thousand cells, or under
+10% of the block. The project's own count (``make vt-share``) is read at
+every stage of the trial. If a stage goes above 20%, the repairs after it
+run without Vt swaps, so that the 28% limit is never reached by the last
+stages, where the hold buffers come in.
+
+RTL
+~~~
+
+The RTL of the grade is revision 3. A change is made only for a class that
+the trial placement shows failing after the Vt plan above, as a patch on
+revision 3 in ``g12/rtl/``, and the run record names the class that called
+for it. Each change keeps the function: the locked bench of revision 3
+passes at 833 ps, the workload still gives one sample per lane per cycle,
+and the pass-through keeps its two register stages. A multicycle or false
+path inside ``clk`` is added only with a proof or a bench assertion.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Release 1.0 reads 70.0 mW at the workload and a static drop of 2.456% on
+VSS at SS (sign-off run 17). Switching power scales with the clock, and so
+do the locked SRAM powers of the grade (3.6 mW for each tile SRAM and
+4.8 mW for the knot memory), which gives 84 mW. The Vt plan adds leakage:
+about 40,000 LVT cells at some 7 nW and 5,000 SLVT cells at some 46 nW at
+SS come to about 0.5 mW, against well under 0.1 mW in RVT. The estimate is
+84.5 mW, and a plain scaling of the drop gives 2.96%, with nothing left for
+the SoC's share.
+
+The drop of release 1.0 is not spread evenly. A run of the sign-off's power
+and IR checks on the release 1.0 layout (``--only power,ir``, sign-off
+1.6d, on this commit's parent) reads 15.5 mV at worst on VSS and 1.16 mV on
+average. The worst nodes are rails of the bottom rows at x = 111 to 116 um,
+4 um from the nearest VSS strap, and the SRAM supply pins (11.8 mV), which
+reach M9 only where a strap crosses their M4 stripes. Both are fed by
+stacks that stand 14.4 um apart on each net. The grade therefore gets a
+second M9 strap of each net in every pitch, decided before the first
+route: VDD at 3.6 and 8.4 um and VSS at 6.0 and 10.8 um into each 14.4 um
+pitch from the west core edge. The straps of the 1.0 GHz block stay where
+they are, every neighbour keeps 0.8 um of space, the widest gap between
+stacks of one net falls from 14.4 to 9.6 um, each SRAM column gets twice
+the stacks, and each rail has twice the M9 pins. The stacks take a few more
+vertical tracks on M3 to M7, which the trial global route is read for.
+
+Hold
+~~~~
+
+SLVT and LVT cells shorten the short paths as much as the long ones, and
+release 1.3 holds only +1.465 ps at FF. The router's extraction reads hold
+up to 3.96 ps better than the sign-off's (``runs/spares.rst``, section
+Timing as the sign-off reads it), so the hold repair after global routing
+and in the repair round of the grade keeps 4 ps in hand, and the repair
+round times the routed design on the sign-off's extraction, which OpenROAD
+gives from the DEF. The clock tree stage keeps its 5 ps. The sign-off's
+figure is then the thinner one by no more than the margin.
+
+Floorplan
+~~~~~~~~~
+
+The grade keeps the outline, the macro places, the pin places, the slices
+and the slice plan of release 1.0 with the grid above, and the spare islands of release
+1.2 are added to its routed design as they were to that of release 1.1.
+The stage scripts are those of release 1.0, run from a copy beside the
+grade's settings (``g12/settings``), each of which adds its changes to the
+base file. The classes that fail in the table above are logic inside the
+units and paths from the ports to their first registers, which a change of
+floorplan does not shorten, so none is planned before the trial. The trial
+placement is read for the port classes in particular, since their registers
+already stand at the pins.
