@@ -192,8 +192,9 @@ define xcheck_run
 		tail -2 $(3)/sim.log; [ $$status -eq 0 ] && [ "$$(tail -1 $(3)/sim.log)" = "BENCH PASS" ]
 endef
 XCHECK := $(OUT)/xcheck
-xcheck: $(RTL_FILES) tb/rsu_xcheck_tb.sv
-	$(call xcheck_run,$(RTL_FILES),tb,$(XCHECK))
+XCHECK_TB ?= tb
+xcheck: $(RTL_FILES) $(XCHECK_TB)/rsu_xcheck_tb.sv
+	$(call xcheck_run,$(RTL_FILES),$(XCHECK_TB),$(XCHECK))
 
 # the product unit against the operator, for every form of product in the RTL
 PRODUCT := $(OUT)/product
@@ -238,6 +239,9 @@ include eco/spare_views.mk
 include eco/eco2.mk
 include eco/eco2_views.mk
 include eco/eco2_checks.mk
+
+# runs that pin the edges of revision 3 at the ports, with wrong RTLs
+include tests/edges/edges.mk
 endif
 
 # the speed grade at 1.2 GHz, laid out afresh from revision 3

@@ -1040,7 +1040,7 @@ average. The worst nodes are rails of the bottom rows at x = 111 to 116 um,
 reach M9 only where a strap crosses their M4 stripes. Both are fed by
 stacks that stand 14.4 um apart on each net. The grade therefore gets a
 second M9 strap of each net in every pitch, decided before the first
-route: VDD at 3.6 and 8.4 um and VSS at 6.0 and 10.8 um into each 14.4 um
+route: VSS at 3.6 and 8.4 um and VDD at 10.8 and 1.2 um into each 14.4 um
 pitch from the west core edge. The straps of the 1.0 GHz block stay where
 they are, every neighbour keeps 0.8 um of space, the widest gap between
 stacks of one net falls from 14.4 to 9.6 um, each SRAM column gets twice

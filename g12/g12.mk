@@ -94,3 +94,48 @@ $(G12)/5_route_signoff.spef: $(G12)/5_route.def $(G12_FLOW)/extract.tcl $(G12_FL
 		$(G12_FLOW)/settings/route.tcl
 	DEF_IN=$< SPEF_OUT=$@ $(OPENROAD) -no_splash -no_init -exit $(G12_FLOW)/extract.tcl > $(G12_LOGS)/5_extract.log 2>&1 \
 		|| { tail -20 $(G12_LOGS)/5_extract.log; exit 1; }
+
+ifeq ($(GRADE),)
+.PHONY: own-signoff-g12 g12-spare-check g12-spare-check-selftest g12-timing
+
+# The own checks of release 1.0 run in the grade's make, with the grade's
+# settings and revision 3's four-state bench; the floorplan check holds the
+# layout to the grade's floorplan figures. The spare check and its self-test,
+# the timing on the sign-off's extraction and the edge runs of revision 3
+# with their wrong RTLs follow.
+own-signoff-g12: $(G12)/final.v $(G12)/final.def
+	status=0; \
+	$(MAKE) -k $(G12_VARS) XCHECK_TB=$(G12_SRC)/tb own-signoff || status=1; \
+	$(MAKE) $(G12_VARS) check-floorplan CHECK_DEF=$(G12)/final.def || status=1; \
+	$(MAKE) -k g12-spare-check g12-spare-check-selftest g12-timing edges-bench edges-selftest || status=1; exit $$status
+
+g12-spare-check: $(G12)/final.def
+	rm -f $(G12_REPORTS)/spare_check.rpt
+	$(call spare_check,$<,$(G12_FLOW)/settings,$(G12_REPORTS)/spare_check.rpt,$(G12_LOGS)/spare_check.log); status=$$?; \
+		if [ -f $(G12_REPORTS)/spare_check.rpt ]; then cat $(G12_REPORTS)/spare_check.rpt; \
+		else tail -20 $(G12_LOGS)/spare_check.log; fi; exit $$status
+g12-spare-check-selftest: $(G12)/final.def
+	$(MAKE) spare-check-selftest SPARE_LAYOUT=$(G12) SPARE_LOGS=$(G12_LOGS) SETTINGS=$(G12_FLOW)/settings
+
+# every mode at both corners on the sign-off's extraction of the final DEF,
+# one corner a session; the table is kept only when no slack is negative
+G12_TIMING := $(G12)/timing
+$(G12_TIMING)/g12.spef: $(G12)/final.def $(G12)/flow.stamp
+	mkdir -p $(G12_TIMING)
+	DEF_IN=$< SPEF_OUT=$@ $(OPENROAD) -no_splash -no_init -exit $(G12_FLOW)/extract.tcl > $(G12_TIMING)/extract.log 2>&1 \
+		|| { tail -20 $(G12_TIMING)/extract.log; exit 1; }
+define g12_timing_rule
+$(G12_TIMING)/g12_$(1)_$(2).txt: $(G12)/final.odb $(G12_TIMING)/g12.spef $(call mode_sdc_g12,$(1)) $(G12)/flow.stamp
+	LAYOUT=g12 MODE=$(1) CORNER=$(2) DB_IN=$$< SPEF_IN=$(G12_TIMING)/g12.spef SDC=$(call mode_sdc_g12,$(1)) \
+		FIGURES=$$@ REPORT=$(G12_TIMING)/g12_$(1)_$(2).rpt \
+		$(call pnr_stage,$(G12_FLOW)/timing.tcl,$(G12_TIMING)/g12_$(1)_$(2).log)
+endef
+mode_sdc_g12 = $(if $(filter func,$(1)),constraints/g12/func.sdc,constraints/$(1).sdc)
+$(foreach mode,$(MODES),$(foreach corner,ss ff,$(eval $(call g12_timing_rule,$(mode),$(corner)))))
+g12-timing: $(G12_REPORTS)/timing.txt
+$(G12_REPORTS)/timing.txt: $(foreach mode,$(MODES),$(foreach corner,ss ff,$(G12_TIMING)/g12_$(mode)_$(corner).txt))
+	cat $^ > $@.new
+	cat $@.new
+	awk '$$5 < 0 || $$7 < 0 { print "g12-timing: negative slack in", $$2, "at", $$3; bad = 1 } END { exit bad }' $@.new
+	mv $@.new $@
+endif

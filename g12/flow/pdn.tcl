@@ -14,11 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {net offsets} $strap_offsets {
-  foreach offset $offsets {
-    add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -nets $net \
-      -offset $offset -extend_to_core_ring
-  }
+foreach offset $strap_offsets {
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $offset \
+    -extend_to_core_ring
 }
 
 # An M8 strap over the rows would hide every rail beneath it from the M9
