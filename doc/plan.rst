@@ -1047,6 +1047,10 @@ stacks of one net falls from 14.4 to 9.6 um, each SRAM column gets twice
 the stacks, and each rail has twice the M9 pins. The stacks take a few more
 vertical tracks on M3 to M7, which the trial global route is read for.
 
+As built, the grid generator kept only the first of the two strap
+definitions, and the grade measured 2.61% with the grid of release 1.0,
+which it keeps (run record of the grade, section Grid).
+
 Hold
 ~~~~
 

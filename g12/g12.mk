@@ -50,14 +50,12 @@ $(G12)/src.stamp: $(ECO1_PATCHES) $(ECO2_PATCHES) $(G12_PATCHES) $(ECO1_BASE) g1
 	touch $@
 
 # The stage scripts run from a copy beside the grade's settings, each of
-# which is the base file followed by the grade's changes to it; a script of
-# g12/flow takes the place of the base one. Only files whose content changed
-# are written again.
+# which is the base file followed by the grade's changes to it. Only files
+# whose content changed are written again.
 g12-flow: $(G12)/flow.stamp
-$(G12)/flow.stamp: $(wildcard flow/*.tcl) $(wildcard g12/flow/*.tcl) $(wildcard $(SETTINGS)/*.tcl) $(G12_SETTINGS) g12/g12.mk
+$(G12)/flow.stamp: $(wildcard flow/*.tcl) $(wildcard $(SETTINGS)/*.tcl) $(G12_SETTINGS) g12/g12.mk
 	rm -rf $(G12)/flow.new && mkdir -p $(G12)/flow.new/settings
 	cp flow/*.tcl $(G12)/flow.new/
-	cp g12/flow/*.tcl $(G12)/flow.new/
 	for file in $(SETTINGS)/*.tcl; do \
 		cat $$file $$(ls g12/settings/$$(basename $$file) 2>/dev/null) > $(G12)/flow.new/settings/$$(basename $$file); \
 	done

@@ -41,6 +41,20 @@ rsu_eco2,setup_slack_ns,0.023666
 rsu_eco2,synth_cells,49094
 rsu_eco2,timed_endpoints,60329
 rsu_eco2,wire_length_um,414917
+rsu_g12,bench_samples_per_lane_cycle,1
+rsu_g12,cell_area_um2,8637.05
+rsu_g12,core_area_um2,27534.7
+rsu_g12,die_area_um2,30535.6
+rsu_g12,excepted_endpoints,8
+rsu_g12,exceptions,14
+rsu_g12,hold_slack_ns,0.00622
+rsu_g12,max_delays_ns,2.499
+rsu_g12,period_ns,0.833
+rsu_g12,power_mw,84.588
+rsu_g12,setup_slack_ns,0.01616
+rsu_g12,synth_cells,50266
+rsu_g12,timed_endpoints,60329
+rsu_g12,wire_length_um,409708
 rsu_spare,bench_samples_per_lane_cycle,1
 rsu_spare,cell_area_um2,8728.62
 rsu_spare,core_area_um2,27534.7

@@ -1,0 +1,243 @@
+Speed grade 1.2 GHz: release 2.0
+================================
+
+The speed grade ``rsu_g12`` is revision 3 laid out afresh from its RTL at
+833 ps for ``clk`` and 1,666 ps for ``cfg_clk``, on the footprint of release
+1.3. The plan, section Speed grade 1.2 GHz, gives the path classes, the Vt
+plan, the grid and the hold margin, and was committed (0430a25) before the
+first synthesis at 833 ps. ``make g12-final`` runs the stages of the base
+flow in a make of its own (``g12/g12.mk``), with the revision-3 sources
+under ``build/g12/src``, the functional SDC ``constraints/g12/func.sdc`` and
+a copy of the stage scripts beside the grade's settings. The spare islands
+of release 1.2 are added to the routed design by the spare stage, followed
+by a second repair round. No RTL change was needed, so ``g12/rtl`` holds no
+patch.
+
+Trial
+-----
+
+Synthesis and placement at 833 ps (``make g12-place``, commit 0430a25), with
+scan, clock gates, OCV derates and uncertainty in, gave the figures below.
+Synthesis maps to RVT and LVT alone and chose LVT for 6,593 of 50,275 cells.
+Its own estimate of the layout put ``clk`` 336 ps short, as it put the 1.0
+GHz netlist 289 ps short before that block closed. Placement repair then
+swapped 3,433 cells to another Vt, most of them to SLVT, and met the clock
+with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial placement
+   * - cells, registers
+     - 55,275, 9,474
+   * - utilization (cells and macros over the core)
+     - 56.06%
+   * - setup at SS, ideal clocks
+     - WNS 0, worst +9.4 ps
+   * - hold at FF, before the tree
+     - -6.6 ps
+   * - SLVT share
+     - 15.67% (8,663 cells)
+   * - trial global route
+     - 13.19% of the resources, no overflow, tightest tile 103% at
+       (167.6, 100.3) um, 0.0% of the die above 100%
+
+The worst setup paths of the trial are spread over the classes that the
+plan expected to fail, each within 16 ps of the worst: the smoother
+(``low_x`` to ``scaled_x``, +9.4 ps), the resampler's product to pair stage
+(+10.9 ps), binning (+12.9 ps), the row interpolator (+13.3 ps) and the
+vertical filters' products (+14.0 ps). No port class and no crossing is
+among the 20 worst. The congestion map shows the same hot spots as release
+1.0, the alignment slots in the channel between the tile SRAM pairs, none
+over capacity, and the placement picture keeps the unit regions of the
+plan. Placed setup met the clock with 15.7% SLVT, inside the plan's 20%
+line, so every class is met by the Vt plan alone and no RTL change is made.
+
+Full flow
+---------
+
+The first full run failed twice on the way:
+
+- Detailed placement of fill stopped on rows of SLVT cells (DPL-0050, no
+  fill for the SLVT implant). The grade's route settings add the SLVT fill
+  cells.
+- The first form of the planned grid gave each net's two straps in calls
+  of their own (``-nets``). The whole sign-off run of that layout (sign-off
+  run 18, commit 0430a25 with the fill above) failed grid, lvs and ir: the
+  second net's stacks were missing, so the VSS rails of the north band and
+  the top M4 stripe of the knot memory were cut off. The second form placed
+  two pairs of straps in every pitch, each pair as the 1.0 GHz block places
+  its one, with the second pair at 8.4 um. Both nets were in one piece, but
+  the grid generator kept only the first of two stripe definitions on M9,
+  so the layout had the grid of release 1.0. That was found only when the
+  straps were counted for the integration notes, after sign-off runs 19
+  and 20.
+
+Grid
+----
+
+The plan called for a second strap pair because a plain scaling of release
+1.0's worst drop gave 2.96%. Sign-off runs 19 and 20 measured the grade
+with the grid of release 1.0 at 2.61% (16.5 mV) on VDD and 2.42% (15.2 mV)
+on VSS, at 84.59 mW. Release 1.0's worst node, on the bottom rows at x = 111
+um, does not recur in the grade's placement, whose worst nodes lie in the
+north band at x = 150 to 170 um. The grade therefore keeps the grid of
+release 1.0: the drop meets the 3% limit with 0.39 points left for the SoC,
+and the supply pins stay those of release 1.3, so the SoC grid takes either
+block unchanged. The settings and script of the second pair, which built
+nothing, were taken out (commit after 64d9d25). The layout stayed the same
+but for the supply pins in the DEF, which the abstract now gives exactly as
+in release 1.3, and the views were written again.
+
+The stages of the layout that was signed off, from the flow's own
+figures (setup at SS, hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - setup worst (ps)
+     - hold worst (ps)
+   * - placement
+     - 55,275
+     - +9.4, ideal clocks
+     - -6.6
+   * - clock tree and repair
+     - 56,717
+     - +1.7
+     - 
+   * - global route, before repair
+     - 56,717
+     - -7.1
+     - 
+   * - global route, after repair (hold margin 4 ps)
+     - 57,670
+     - +7.8
+     - 
+   * - detailed route
+     - 57,670
+     - +10.1
+     - 
+   * - repair round on the sign-off's extraction
+     - 57,670
+     - +10.1
+     - 
+   * - spare islands and second repair round
+     - 58,781
+     - +10.1
+     - 
+
+The whole flow takes about five minutes on 8 threads. The own timing of
+the final layout on the sign-off's extraction, one mode and corner a
+session (``make g12-timing``), reads setup +16.0 ps at SS and hold +6.3 ps
+at FF in func, with shift and capture above +2.1 ns and +6.3 ps.
+
+Vt share by run
+---------------
+
+The project's own count (``scripts/vt_share.py``) on each netlist or DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - SLVT
+     - LVT
+     - RVT
+   * - synthesis, commit 0430a25
+     - 0%
+     - 13.1%
+     - 86.9%
+   * - trial placement, commit 0430a25
+     - 15.67%
+     - 
+     - 
+   * - detailed route of the first full run
+     - 16.07%
+     - 15.42%
+     - 68.51%
+   * - final layout, commit 64d9d25
+     - 13.62%
+     - 
+     - 
+
+No stage came near the plan's 20% line, so the repairs kept their Vt swaps
+in every stage.
+
+Spare islands
+-------------
+
+The spare stage of release 1.2 runs unchanged on the grade's routed design.
+Its cover reaches every register with 72 islands of the release 1.2 mix,
+all in RVT and tied as planned; the worst register lies 19.79 um from an
+island (``u_pass.east_q[136]``). The release 1.2 layout took 73 islands, so
+the grade's settings give 72 as the count that the spare check holds the
+layout to. The first full run took 70 islands with the first grid, and the
+check failed until the setting followed the layout.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run 17)
+     - speed grade (runs 19 and 20)
+   * - clock
+     - 1.0 GHz
+     - 1.2 GHz
+   * - setup at SS, func
+     - +23.7 ps
+     - +16.2 ps
+   * - hold at FF
+     - +1.465 ps
+     - +6.2 ps
+   * - standard cells, placed
+     - 59,283
+     - 58,781
+   * - cell area
+     - 8,728.6 um2
+     - 8,637.0 um2
+   * - SLVT share
+     - 0%
+     - 13.62%
+   * - power at the workload
+     - 70.00 mW
+     - 84.59 mW
+   * - static IR drop, worst rail
+     - 2.46% (VSS)
+     - 2.61% (VDD), VSS 2.42%
+   * - M9 supply pins
+     - 14 VDD and 15 VSS straps
+     - the same
+   * - throughput
+     - 1.000
+     - 1.000
+
+Power came within 0.1 mW of the plan's estimate of 84.5 mW.
+
+Sign-off runs
+-------------
+
+Sign-off run 19, ``signoff run signoff/rsu_g12.toml`` on the layout of
+commit 64d9d25 (built from its content before the commit), passed every
+check but record, which needs a row that only a ``--record`` run writes.
+Sign-off run 20, ``signoff run signoff/rsu_g12.toml --record`` on the same
+build, gave SIGNOFF PASS with 30 checks and wrote the grade's row of
+``runs/signoff.csv``.
+
+Open
+----
+
+- ``make liberty-check`` on the grade's views fails one row of 49: the SS
+  model gives ``s_axil_wvalid`` a hold of 151.20 ps where flat timing of the
+  final database reads 145.53 ps, 5.67 ps apart against the check's 5 ps.
+  Flat timing in the session that writes the model, on the same SDC and
+  parasitics, also reads 145.53 ps, and swapping the two SLVT cells of that
+  input to LVT moves both figures by the same amount, so the difference
+  lies in how the model writer forms that arc. The model is the pessimistic
+  one, so an integrator's hold check at that port is safe by 5.67 ps, but
+  the check fails. Release 1.0's models differ by 0.10 ps on the same port.
