@@ -86,7 +86,7 @@ north band at x = 150 to 170 um. The grade therefore keeps the grid of
 release 1.0: the drop meets the 3% limit with 0.39 points left for the SoC,
 and the supply pins stay those of release 1.3, so the SoC grid takes either
 block unchanged. The settings and script of the second pair, which built
-nothing, were taken out (commit after 64d9d25). The layout stayed the same
+nothing, were taken out (commit 5071b79). The layout stayed the same
 but for the supply pins in the DEF, which the abstract now gives exactly as
 in release 1.3, and the views were written again.
 
