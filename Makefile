@@ -248,7 +248,7 @@ endif
 include g12/g12.mk
 
 # The whole sign-off of release 1.0, of the ECO on it, of the spare-cell
-# layout and of ECO 2: the command on each final layout, then the project's
+# layout, of ECO 2 and of the speed grade: the command on each final layout, then the project's
 # own checks on each. All run, and any failure fails it. SIGNOFF_FLAGS may
 # add --release or --record. Only the lines that start make again hold
 # $(MAKE), so that a dry run (make -n signoff) runs no sign-off. The failures
@@ -257,7 +257,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 signoff: $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES) $(ECO1)/final.def $(ECO1)/final.gds $(ECO1)/1_synth.v \
 		$(call view_files,$(ECO1_VIEWS)) $(SPARE)/final.def $(SPARE)/final.gds $(call view_files,$(SPARE_VIEWS)) \
-		$(ECO2)/final.def $(ECO2)/final.gds $(ECO2)/1_synth.v $(call view_files,$(ECO2_VIEWS))
+		$(ECO2)/final.def $(ECO2)/final.gds $(ECO2)/1_synth.v $(call view_files,$(ECO2_VIEWS)) g12-signoff-inputs
 	rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || echo $(DESIGN) >> $(SIGNOFF_FAILED)
 	$(MAKE) -k own-signoff || echo own-signoff >> $(SIGNOFF_FAILED)
@@ -267,6 +267,8 @@ signoff: $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES) $(ECO1)/final.def $(ECO
 	$(MAKE) -k own-signoff-spare || echo own-signoff-spare >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/rsu_eco2.toml $(SIGNOFF_FLAGS) || echo rsu_eco2 >> $(SIGNOFF_FAILED)
 	$(MAKE) -k own-signoff-eco2 || echo own-signoff-eco2 >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/rsu_g12.toml $(SIGNOFF_FLAGS) || echo rsu_g12 >> $(SIGNOFF_FAILED)
+	$(MAKE) -k own-signoff-g12 || echo own-signoff-g12 >> $(SIGNOFF_FAILED)
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # A dry run of the sign-off must run nothing and change nothing. The command

@@ -1,6 +1,6 @@
 #!/bin/bash
 # continuous integration: sign-off front end, flow through placement, equivalence, early sign-off, floorplan check,
-# the front ends of revisions 2 and 3, and a dry run of the sign-off target
+# the front ends of revisions 2 and 3 and of the speed grade, and a dry run of the sign-off target
 set -u
 cd "$(dirname "$0")/.."
 
@@ -56,6 +56,15 @@ step spare-config signoff validate signoff/rsu_spare.toml
 # revision 3, ECO 2 in spare cells and metal on release 1.2: the patched sources and the bench on them
 step eco2-source make eco2-source
 step eco2-front signoff run signoff/rsu_eco2.toml --only lock,design,bench
+
+# the speed grade at 1.2 GHz: revision 3 and its bench at 833 ps, the runs
+# that pin its edges with their wrong RTLs, and the grade's flow through
+# placement with its SLVT share
+step g12-source make g12-source
+step g12-front signoff run signoff/rsu_g12.toml --only lock,design,bench
+step edges make -j 4 edges-bench edges-selftest
+step g12-flow make g12-place
+step g12-vt-share make g12-vt-share
 
 # the dry run of make signoff
 step signoff-dry-run make signoff-dry-check
