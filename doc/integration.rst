@@ -21,7 +21,10 @@ metal on the database of 1.2 (`Release 1.3`_). It is not signed off: in
 sign-off run 17, made from a clean checkout of commit 48b3b2d with the
 release bars, it failed the sign-off's rtl check alone, a fault of that
 check that the project's equivalence check stands in for, while the
-other three levels passed again.
+other three levels passed again. Release 2.0 is the speed grade at 1.2 GHz
+(`Speed grade 1.2 GHz`_), which passed sign-off run 21, made from a clean
+checkout of commit 2afc9c0 with the release bars, where the first four
+levels gave the verdicts of run 17 again.
 
 Views
 -----
@@ -606,3 +609,72 @@ a fault of that check, and the project's equivalence check proves every
 register of the final netlist against the revision-3 RTL. Until the check
 passes, release 1.3 is a candidate and not signed off; release 1.2 stays
 the tape-out database of record.
+
+Speed grade 1.2 GHz
+-------------------
+
+The speed grade ``rsu_g12`` is the block of revision 3, the function of
+release 1.3, laid out afresh for a core clock of 1.2 GHz (interface manual,
+section Speed grade 1.2 GHz). It is release 2.0 of the project. The SoC
+floorplan takes it in place of release 1.3 unchanged: the die, every signal
+pin with its place, layer and order, and the supply straps on M9 are those
+of release 1.3. The grade's LEF differs from that of release 1.3 only in
+its first line and in the SLVT implant layers among its obstructions. The
+frozen check of the sign-off holds its ports, pins, pin order and outline to
+the final DEF of release 1.0, which 1.3 shares.
+
+What an integrator changes for the grade:
+
+- ``clk`` runs at 833 ps and ``cfg_clk`` at 1,666 ps, still divided from
+  ``clk`` with aligned rising edges and timed together with it. Shift and
+  capture stay at 5 ns.
+- The AXI4-Lite master and the interconnect of the register port run at
+  600 MHz.
+- The timing views and hand-off SDCs are those of ``views/rsu_g12/``, which
+  ``make g12-views`` writes with the GDS, netlist, SPEF and slice report to
+  ``build/g12/views/``. The port budgets stay at the neighbours' delays in
+  ps, as for 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - speed grade, sign-off run 20
+   * - ``clk`` insertion delay, SS and FF
+     - 232.4 ps, 134.5 ps
+     - 216.1 ps, 126.4 ps
+   * - ``cfg_clk`` insertion delay, SS and FF
+     - 251.6 ps, 146.3 ps
+     - 227.3 ps, 131.5 ps
+   * - setup at SS, func
+     - +23.7 ps at 1.0 GHz
+     - +16.2 ps at 1.2 GHz
+   * - hold at FF
+     - +1.465 ps
+     - +6.2 ps
+   * - placed cells, SLVT share
+     - 59,283, none
+     - 58,781, 13.62% SLVT (the project's count)
+   * - power at the workload
+     - 70.0 mW
+     - 84.6 mW, with 3.6 mW in each tile SRAM and 4.8 mW in the knot memory
+   * - static IR drop per rail at SS
+     - 2.46% on VSS
+     - 2.61% (16.5 mV) on VDD, 2.42% on VSS
+   * - spare islands
+     - 73, 18 spares taken
+     - 72, all free
+
+The insertion delays are the mean clock arrivals at the registers from the
+grade's hand-off SDCs. The grade's models carry its clock tree delays as
+arcs of the clock pins, and the same rules on balance and uncertainty as
+for release 1.0 apply (`Clocks`_). The drop leaves 0.39% of the 3% for the
+SoC grid down to the block's M9 pins, against 0.54% for release 1.0. The
+scan chains are the grade's own, 16 of them, with the capture
+mode of release 1.1, and the chain listing is written by its placement to
+``build/g12/reports/scan_chains.txt``. The grade is judged with
+``signoff/rsu_g12.toml``, and ``make g12-final`` builds it from the RTL of
+revision 3 beside releases 1.0 to 1.3. Its hold model of ``s_axil_wvalid``
+at SS reads 5.67 ps more than flat timing of the layout (README, Status),
+which errs on the safe side at that port.

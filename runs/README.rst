@@ -406,10 +406,54 @@ taps; the macros add 7,174 um2.
      - 59,283
      - 8,728.6
      - ``eco2.rst``
+   * - speed grade, trial placement at 833 ps
+     - 0430a25
+     - placement
+     - 0 (worst +9.4)
+     - 0
+     - -6.6
+     - 0 (trial global route)
+     - not routed
+     - 55,275
+     - 8,262.9
+     - ``g12.rst``
+   * - speed grade, sign-off run 18, SIGNOFF FAIL (grid, lvs, ir: second strap net unconnected)
+     - 0430a25 and the SLVT fill
+     - GDS, sign-off
+     - 0 (worst +19.7)
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 58,956
+     - 8,644.5
+     - ``g12.rst``
+   * - speed grade, sign-off run 20 (``--record``), SIGNOFF PASS; run 19 the same without the record row
+     - 64d9d25
+     - GDS, sign-off
+     - 0 (worst +16.2)
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 58,781
+     - 8,637.0
+     - ``g12.rst``
+   * - sign-off run 21, release 2.0, ``rsu_g12`` SIGNOFF PASS with the release bars; ``rsu``, ``rsu_eco1`` and ``rsu_spare`` PASS and ``rsu_eco2`` FAIL on its rtl tool item, as in run 17; own checks all passed but the grade's timing-model check
+     - 2afc9c0
+     - all five layouts to GDS, sign-off, own checks
+     - 0 (worst +16.2)
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 58,781
+     - 8,637.0
+     - ``g12.rst``
 
 From sign-off run 1 on, WNS and hold come from the sign-off command with
 extracted parasitics and propagated clocks, and DRC is the sign-off deck's
 count beyond a stock block's. ``signoff.csv`` holds the main figures of ``rsu`` from run 4, written by
 ``signoff run signoff/rsu.toml --record``, with those of the timing checks
 renewed by run 9 for the capture mode, the figures of ``rsu_eco1`` from
-run 8, those of ``rsu_spare`` from run 12 and those of ``rsu_eco2`` from run 15. The record check of runs 5 to 7 compared their figures with run 4's.
+run 8, those of ``rsu_spare`` from run 12, those of ``rsu_eco2`` from run 15 and those of ``rsu_g12`` from run 20. The record check of runs 5 to 7 compared their figures with run 4's.

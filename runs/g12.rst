@@ -219,6 +219,36 @@ Before and after
 
 Power came within 0.1 mW of the plan's estimate of 84.5 mW.
 
+DRC windows
+-----------
+
+The sign-off's drc check runs the deck on a draw of 66 of the die's 330
+windows. On the final GDS of the grade it ran in sign-off run 21 on the
+default draw, and alone (``signoff run signoff/rsu_g12.toml --only drc
+--seed N -j 4 --out DIR``) on the draws of seeds 2 to 27, on the build of
+the content of commit 5071b79, whose final DEF equals that of the release run. Every
+draw passed, with no marker beyond a stock block's and 19,889 to 22,291
+markers in the 12 to 14 rules that stock blocks break too. Nothing is
+waived.
+
+``scripts/drc_windows.py``, the window script of release 1.3, places each
+clip in the window of the 22 x 15 grid that its cell layers cover most and
+lists the windows of every draw (``runs/excerpts/g12_drc_windows.txt``).
+The 27 draws judged 223 distinct windows of 330. The windows left are
+of two kinds:
+
+- 78 windows hold no standard cell: those over the eight tile SRAMs and the
+  knot memory, whose GDS is empty, and parts of the die margin beside them.
+  The script places a clip by its cells and would stop on a clip without
+  any, and none of the 1,700-odd clips was such a clip, so the draws
+  appear to take only windows with cells. Only the wires and straps over
+  the SRAMs lie in these windows, and no draw judged them.
+- 29 windows with cells: along the top edge of the die, beside the
+  knot memory and in the sparse south-east corner. Each holds few cells, so
+  a clip of it goes to the neighbour that holds more of its cells, and
+  these may have been judged without the script showing it. The last six
+  draws added three windows, so more draws were stopped.
+
 Sign-off runs
 -------------
 
@@ -227,7 +257,24 @@ commit 64d9d25 (built from its content before the commit), passed every
 check but record, which needs a row that only a ``--record`` run writes.
 Sign-off run 20, ``signoff run signoff/rsu_g12.toml --record`` on the same
 build, gave SIGNOFF PASS with 30 checks and wrote the grade's row of
-``runs/signoff.csv``.
+``runs/signoff.csv``. Its equiv check proved 9,474 of 9,474 registers of
+the final netlist against the grade's synthesis, and its rtl check passed
+on the revision-3 RTL. The frozen check holds ports, pins, pin order and
+outline to the final DEF of release 1.0, with 0 changes in each. It also
+prints cell figures against that DEF (9,777 cells added, 9,257 removed,
+37,732 resized, 46,919 moved, 67,968 nets rerouted), which carry no goal:
+the grade is laid out afresh, and only its footprint is kept.
+
+Sign-off run 21, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit 2afc9c0 beside the locked limits with an empty build
+folder, rebuilt all five layouts and gave SIGNOFF PASS for ``rsu_g12`` with
+31 checks, the record among them, with the figures of run 20. Its final DEF
+equals that of the build on which the DRC draws below ran. Of the grade's
+own checks, all passed (scan shift on 16 chains, SLVT share 13.62%, slice
+rule 100%, port paths, floorplan check, four-state check, LEF check, spare
+check, timing on the sign-off's extraction, the edge runs and every
+self-test) but the timing-model check below
+(``runs/excerpts/signoff_run21.txt``).
 
 Open
 ----

@@ -6,7 +6,8 @@ encoder's block motion vectors at 16 knots per frame, separates jitter from
 pan per knot, and resamples each 128-sample stripe with Catmull-Rom filters
 from a ring of source rows. The block `rsu` is one flat ASAP7 macro at
 1.0 GHz with nine SRAMs, and also carries the image pipeline's 272-bit write
-path through two register stages.
+path through two register stages. Its speed grade `rsu_g12` is the same
+block laid out afresh for 1.2 GHz on the same footprint.
 
 <img src="doc/images/rsu_plan.png" width="640" alt="final layout of rsu by floorplan class">
 
@@ -26,13 +27,26 @@ shows the routed block.
 | 1.1 | 6bad4b5 | revision 2 (`STATUS.clamped`, `ID` 0x52535502), an ECO on the final database of 1.0; the release 1.0 layout is rebuilt beside it, with a capture mode, `USE CLOCK` on the clock pins and the findings below | sign-off run 10, SIGNOFF PASS with the release bars for `rsu` and `rsu_eco1` |
 | 1.2 | 56e5a0d | revision 2 with 73 islands of spare cells, the tape-out database; added to the final database of 1.1, which stays buildable beside it with 1.0 | sign-off run 14, SIGNOFF PASS with the release bars for `rsu`, `rsu_eco1` and `rsu_spare` |
 | 1.3 | 48b3b2d, not signed off | revision 3 (a clear of `tile_framing` and `mv_reserved` meets their events as it meets clamps, `ID` 0x52535503), made on the database of 1.2 in 18 spare cells and seven masks (V1 to V4, M2 to M4) | sign-off run 17, `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS for `rsu`, `rsu_eco1` and `rsu_spare`, SIGNOFF FAIL for `rsu_eco2` on the rtl check alone, a tool item |
+| 2.0 | 2afc9c0 | the speed grade `rsu_g12`: revision 3 laid out afresh from its RTL at 1.2 GHz (`clk` 833 ps, `cfg_clk` 1,666 ps) on the die, pins and supply straps of 1.3, with SLVT on 13.62% of its cells and the spare islands of 1.2 | sign-off run 21, `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS for `rsu`, `rsu_eco1`, `rsu_spare` and `rsu_g12`, SIGNOFF FAIL for `rsu_eco2` on its rtl tool item alone; every own check passed but the timing-model check of the grade |
 
 No tag is kept: each release is named by its commit. A checkout of the
-release 1.3 commit builds all four: `make` builds the layout of release
+release 2.0 commit builds all five: `make` builds the layout of release
 1.0 in `build/rsu/`, unchanged from commit 6ba1d52, `make eco1-final`
 applies the ECO to it in `build/eco1/`, `make spare-final` adds the spare
 islands to that in `build/spare/`, and `make eco2-final` makes revision 3
-in spares and metal on that in `build/eco2/` (see below).
+in spares and metal on that in `build/eco2/` (see below). `make g12-final`
+lays out the speed grade from the revision-3 RTL in `build/g12/`, with the
+footprint of release 1.0 to 1.3 (`g12/g12.mk`, `runs/g12.rst`).
+
+<img src="doc/images/rsu_g12_paths.png" width="640" alt="worst setup paths of the speed grade over its layout">
+
+The speed grade (`make picture-g12`): the worst setup path at SS of each of
+the eight closest classes in sign-off run 20, numbered at its endpoint
+(`doc/images/rsu_g12_paths.txt`): 1 resampler +16.2 ps, 2 smoother +16.2
+ps, 3 binning +16.8 ps, 4 tile stream inputs +19.1 ps, 5 row interpolator
++19.3 ps, 6 vector stream inputs +19.7 ps, 7 solver recurrence +19.8 ps, 8
+pixel stream inputs +39.8 ps. `doc/images/rsu_g12_routed.png` shows the
+routed grade.
 
 <img src="doc/images/rsu_spare.png" width="640" alt="spare islands over the layout of release 1.2">
 
@@ -48,21 +62,28 @@ change in green.
 
 ## Targets and results
 
-Releases 1.0 to 1.2 are **signed off**; release 1.3 is **not**. Sign-off
-run 17, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-commit 48b3b2d beside the locked limits with an empty build folder,
-rebuilt the layout of release 1.0 from the RTL, the ECO on it, the spare
-islands on that and ECO 2 on those, and gave SIGNOFF PASS with the release
-bars for `rsu` (30 checks passed), `rsu_eco1` (31) and `rsu_spare` (31).
-`rsu_eco2` passed 30 checks, among them frozen, the goals, equiv,
-gatesim, DRC, LVS and the record, and failed the rtl check alone. That
-check is open as a tool item (`signoff/pending`, see Status), and the
-release bars allow nothing open, so the level reads SIGNOFF FAIL. The
-project's own checks passed on all four layouts, the equivalence of the
-ECO 2 netlist with the revision-3 RTL among them, and the checkout was
-left unmodified (`runs/excerpts/signoff_run17.txt`). Later commits change
-the README, `runs/`, `doc/`, the wording of the pending reason and the
-way CI installs its test runner alone.
+Releases 1.0 to 1.2 and the speed grade of release 2.0 are **signed
+off**; release 1.3 is **not**. Sign-off run 21, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 2afc9c0 beside the
+locked limits with an empty build folder, rebuilt the layout of release 1.0
+from the RTL, the ECO on it, the spare islands on that, ECO 2 on those and
+the speed grade from the revision-3 RTL, and gave SIGNOFF PASS with the
+release bars for `rsu` (30 checks passed), `rsu_eco1` (31), `rsu_spare`
+(31) and `rsu_g12` (31). `rsu_eco2` passed 30 checks and failed the rtl
+check alone, the tool item of `signoff/pending`, which sign-off 1.6d, the
+version of the day, still fails in the same way (see Status). The
+project's own checks passed on all five layouts but one: the timing-model
+check of the speed grade fails one row of 49 (see Status). The checkout was
+left unmodified (`runs/excerpts/signoff_run21.txt`). Later commits change
+the README, `runs/`, `doc/` and CI alone.
+
+Sign-off run 17, the same command on commit 48b3b2d (release 1.3), gave
+the verdicts of run 21 for the first four levels with every own check
+passing. Sign-off run 20, the whole run of `signoff run
+signoff/rsu_g12.toml --record` on the layout of commit 64d9d25, whose
+final DEF differs from the release's only in the shapes of its supply pins,
+gave SIGNOFF PASS and wrote the figures of `rsu_g12` to
+`runs/signoff.csv`.
 
 Run 14, the same command on commit 56e5a0d (release 1.2), gave SIGNOFF
 PASS for the first three levels with every own check passing. Run 16, the
@@ -73,51 +94,67 @@ never read and no figure here comes from it. Sign-off run 15, the whole run of
 figures of `rsu_eco2` to `runs/signoff.csv`; it read SIGNOFF OPEN on the
 same rtl item.
 
-The figures below are those of run 17 (commit 48b3b2d); runs 14 and 15
-gave the same. Paths and power through the
+The figures below are those of run 17 (commit 48b3b2d) for releases 1.0
+to 1.3, and of runs 20 and 21 for release 2.0; runs 14, 15 and 21 gave the
+same for the earlier releases. Paths and power through the
 SRAMs rest on their typical-only views and are estimates.
 
-| target | specification | release 1.0 (`rsu`) | release 1.1 (`rsu_eco1`) | release 1.2 (`rsu_spare`) | release 1.3 (`rsu_eco2`) |
-|---|---|---|---|---|---|
-| setup at SS 0.63 V 100 C, func, 1.0 GHz | 0 or better | +23.7 ps | +23.7 ps | +23.7 ps | +23.7 ps |
-| hold at FF, func, shift and capture | 0 or better | +4.9 ps | +1.5 ps | +1.5 ps | +1.5 ps (+1.465) |
-| shift and capture at 200 MHz, setup at SS | 0 or better | +2.04 ns | +2.04 ns | +2.04 ns | +2.04 ns |
-| throughput | 1.0 sample per lane per cycle | 1.000 | 1.000 | 1.000 | 1.000 |
-| standard cells | planned size 58,261 at `LANES` 4 (plan, section Size) | 58,261 placed, 49,083 synthesized | 58,334 placed, 73 added by the ECO | 59,283 placed, 949 spare and tie cells added | 59,283 placed, none added; 18 spares taken |
-| outline, die area | about 1.5 wide by 1 high; die at most 30,536 um2 | 211.788 x 144.18 um (30,536 um2) | unchanged | unchanged | unchanged |
-| SLVT share | at most 28% | 0% | 0% | 0% | 0% |
-| slice placement, routed | 95% within 1 um | 100% (1,544 of 1,544) | 100% | 100% | 100% |
-| static IR drop per rail at SS | within 3% | 2.46% (15.5 mV, VSS), supplies over the M9 pins | 2.46% | 2.46% | 2.46% |
-| power at the workload, estimate | | 69.98 mW, 53.8 mW of it the SRAMs' | 69.99 mW | 69.99 mW | 70.00 mW |
-| DRC, LVS | no error beyond a stock block's | 0 | 0 | 0, on the default draw and seven more | 0, on the default draw and seven more |
-| equivalence with the RTL | proved | 9,584 of 9,584 registers | 9,594 of 9,594 registers of the patched RTL | as 1.1 | 9,474 of 9,474 registers against the synthesis of revision 3; against the RTL by the project's check (the sign-off's rtl check is open) |
-| scan | 16 chains, never mixing clocks | 16 chains, every bit shifted | 16 chains, 10 flops added, every bit shifted | as 1.1, no spare on a chain | 16 chains, 4 spare flops added to chains 2 and 3, every bit shifted |
-| register slices at every stream and AXI4-Lite channel | no input-to-output path | none in func | none in func | none in func | none in func |
-| change: cells added, removed, moved; nets rerouted | from the change | | 73, 0, 0; 171 (at most 173) | 949, 0, 0; 199 (at most 219) | 0, 0, 0; 39 (at most 39) |
-| spare islands | every register within 20 um of one (plan, section Spare cells) | | | 73 islands, worst 19.17 um | 73 islands, 18 spares taken; 15 registers beyond 20 um of a free flop, NAND2, inverter or OAI21 |
-| masks changed | metal and vias alone (ECO 2) | | | | 7: V1, M2, V2, M3, V3, M4, V4 |
+| target | specification | release 1.0 (`rsu`) | release 1.1 (`rsu_eco1`) | release 1.2 (`rsu_spare`) | release 1.3 (`rsu_eco2`) | release 2.0 (`rsu_g12`) |
+|---|---|---|---|---|---|---|
+| setup at SS 0.63 V 100 C, func, 1.0 GHz (1.2 GHz for 2.0) | 0 or better | +23.7 ps | +23.7 ps | +23.7 ps | +23.7 ps | +16.2 ps at 1.2 GHz |
+| hold at FF, func, shift and capture | 0 or better | +4.9 ps | +1.5 ps | +1.5 ps | +1.5 ps (+1.465) | +6.2 ps |
+| shift and capture at 200 MHz, setup at SS | 0 or better | +2.04 ns | +2.04 ns | +2.04 ns | +2.04 ns | +2.15 ns |
+| throughput | 1.0 sample per lane per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 at 833 ps |
+| standard cells | planned size 58,261 at `LANES` 4 (plan, section Size) | 58,261 placed, 49,083 synthesized | 58,334 placed, 73 added by the ECO | 59,283 placed, 949 spare and tie cells added | 59,283 placed, none added; 18 spares taken | 58,781 placed, 50,266 synthesized |
+| outline, die area | about 1.5 wide by 1 high; die at most 30,536 um2 | 211.788 x 144.18 um (30,536 um2) | unchanged | unchanged | unchanged | unchanged, every pin and supply strap as in 1.3 |
+| SLVT share | at most 28% | 0% | 0% | 0% | 0% | 13.62% |
+| slice placement, routed | 95% within 1 um | 100% (1,544 of 1,544) | 100% | 100% | 100% | 100% |
+| static IR drop per rail at SS | within 3% | 2.46% (15.5 mV, VSS), supplies over the M9 pins | 2.46% | 2.46% | 2.46% | 2.61% (16.5 mV, VDD) at 84.6 mW |
+| power at the workload, estimate | | 69.98 mW, 53.8 mW of it the SRAMs' | 69.99 mW | 69.99 mW | 70.00 mW | 84.59 mW |
+| DRC, LVS | no error beyond a stock block's | 0 | 0 | 0, on the default draw and seven more | 0, on the default draw and seven more | 0, on the default draw and 26 more |
+| equivalence with the RTL | proved | 9,584 of 9,584 registers | 9,594 of 9,594 registers of the patched RTL | as 1.1 | 9,474 of 9,474 registers against the synthesis of revision 3; against the RTL by the project's check (the sign-off's rtl check is open) | 9,474 of 9,474 registers; the rtl check passes |
+| scan | 16 chains, never mixing clocks | 16 chains, every bit shifted | 16 chains, 10 flops added, every bit shifted | as 1.1, no spare on a chain | 16 chains, 4 spare flops added to chains 2 and 3, every bit shifted | 16 chains, every bit shifted |
+| register slices at every stream and AXI4-Lite channel | no input-to-output path | none in func | none in func | none in func | none in func | none in func |
+| change: cells added, removed, moved; nets rerouted | from the change | | 73, 0, 0; 171 (at most 173) | 949, 0, 0; 199 (at most 219) | 0, 0, 0; 39 (at most 39) | laid out afresh |
+| spare islands | every register within 20 um of one (plan, section Spare cells) | | | 73 islands, worst 19.17 um | 73 islands, 18 spares taken; 15 registers beyond 20 um of a free flop, NAND2, inverter or OAI21 | 72 islands, worst 19.79 um |
+| masks changed | metal and vias alone (ECO 2) | | | | 7: V1, M2, V2, M3, V3, M4, V4 | all |
 
 Run records and the table of runs are in `runs/`: `runs/closure.rst` for
 release 1.0, `runs/eco1.rst` for the ECO, `runs/spares.rst` for the spare
-islands, `runs/eco2.rst` for ECO 2, the sign-off logs of runs 14 and 17 in `runs/excerpts/signoff_run14.txt` and `runs/excerpts/signoff_run17.txt`,
-and the worst paths of each class in `runs/excerpts/paths_classes.txt`.
+islands, `runs/eco2.rst` for ECO 2, `runs/g12.rst` for the speed grade,
+the sign-off logs of runs 14, 17 and 21 in `runs/excerpts/`, and the worst
+paths of each class in `runs/excerpts/paths_classes.txt` (release 1.0) and
+`runs/excerpts/g12_paths_classes.txt` (the speed grade).
 
 ## Hand-off
 
 `views/` holds the LEF, the Liberty models at SS and FF and the SDCs of
 the three modes of release 1.0, `views/rsu_eco1/` those of release 1.1 and
 `views/rsu_spare/` those of release 1.2, the tape-out database of revision
-2, and `views/rsu_eco2/` those of release 1.3; the sign-off holds each
-equal to the one that `make views`, `make views-eco1`, `make views-spare`
-or `make views-eco2` rebuilds. GDS, netlist, SPEF and the slice report are
-built into `build/rsu/views/`, `build/eco1/views/`, `build/spare/views/`
-and `build/eco2/views/`. The integration notes (`doc/integration.rst`) give
+2, `views/rsu_eco2/` those of release 1.3 and `views/rsu_g12/` those of
+the speed grade; the sign-off holds each equal to the one that `make
+views`, `make views-eco1`, `make views-spare`, `make views-eco2` or `make
+g12-views` rebuilds. GDS, netlist, SPEF and the slice report are built
+into `build/rsu/views/`, `build/eco1/views/`, `build/spare/views/`,
+`build/eco2/views/` and `build/g12/views/`. The integration notes (`doc/integration.rst`) give
 the views, the pins and what changes for an integrator from one release to
-the next, and for the mask order from 1.2 to 1.3, with the pin tables in
-`doc/pins.rst`. The interface manuals of revisions 2 and 3 are the patches
+the next, for the mask order from 1.2 to 1.3 and for the speed grade
+(section Speed grade 1.2 GHz), with the pin tables in `doc/pins.rst`. The interface manuals of revisions 2 and 3 are the patches
 `eco/eco1/interface.patch` and `eco/eco2/interface.patch`, which `make
 eco1-source` and `make eco2-source` apply under `build/eco1/src/doc/` and
 `build/eco2/src/doc/`.
+
+Found in the review of release 1.3 and dealt with in release 2.0: the
+revision-3 bench found latencies by aligning reads to its table, and ran no
+event on the last edge before a core reset and no clear meeting an event
+and `cfg_rst_n`; the edge runs of `tb/rsu_edges_tb.sv` pin each edge and
+run both cases, and five wrong RTLs fail them (`make edges-selftest`). Hold
+at FF stood at +1.465 ps with the flow reading up to 4 ps better than the
+sign-off; the grade's repairs after global routing keep 4 ps and its last
+rounds time the sign-off's extraction (hold +6.2 ps in the sign-off). The
+grade's GDS was drawn 27 times (`runs/g12.rst`, section DRC windows). The
+rtl tool item of `rsu_eco2` was tried again in the release run with
+sign-off 1.6d and fails as before, with `make equivalence-eco2` passing.
 
 Found in the review of release 1.2 and dealt with in release 1.3: the
 goals of ECO 2 stand in the plan (section Metal-only ECO 2), committed
@@ -188,12 +225,27 @@ clock tree, routing and a scripted ECO stage, the hand-off views with their
 checks, sign-off of release 1.0, ECO 1 (revision 2) with its own
 patches, ECO script, layout stage, views and sign-off, the spare
 islands of release 1.2 with their plan, stage, check, views and sign-off,
-and ECO 2 (revision 3) in spares and metal with its patches, bench, plan,
-stage, own checks, views and all sign-off checks but one (below).
+ECO 2 (revision 3) in spares and metal with its patches, bench, plan,
+stage, own checks, views and all sign-off checks but one (below), and the
+speed grade at 1.2 GHz (release 2.0) with its plan, trial, flow, spare
+islands, views, integration notes, sign-off and run record, and the edge
+runs of revision 3 with their wrong RTLs.
 
 Open, and listed where they stand:
 
-- DRC windows outside the draws are unjudged.
+- The timing-model check of the speed grade (`make liberty-check` in
+  `make own-signoff-g12`) fails one row of 49: its SS model gives
+  `s_axil_wvalid` a hold of 151.20 ps where flat timing reads 145.53 ps,
+  5.67 ps apart against the check's 5 ps. Flat timing in the session that
+  writes the model, on the same SDC and parasitics, reads 145.53 ps too, so
+  the difference comes from how the model is written for that arc, and the
+  model is the pessimistic side. No cause was found, and the layout was
+  not changed for it (`runs/g12.rst`, section Open).
+- DRC windows outside the draws are unjudged. For the speed grade, 27
+  draws judged 223 of 330 windows; the 78 windows without standard
+  cells, over the SRAMs, were in no draw, and 29 edge windows with
+  few cells were not placed in any draw by the window script
+  (`runs/g12.rst`, section DRC windows).
 - The IR drop counts the block alone, without the SoC's bump map.
 - Mutants that survive, with reasons in `tb/README.rst`: two in revision 1
   (29 of 30 and 19 of 20 caught in sign-off run 6), and in revision 2 the
@@ -214,11 +266,20 @@ Open, and listed where they stand:
   equivalence-eco2` proves every register of the final netlist against the
   revision-3 RTL in its stead. The check's advice, a `[[retimed]]` entry,
   would state a retiming that synthesis never made, and is not taken.
-  Sign-off run 17 gave the same result. `rsu_eco2` therefore reads
+  Sign-off runs 17 and 21 gave the same result. `rsu_eco2` therefore reads
   SIGNOFF FAIL with the release bars (SIGNOFF OPEN without them), and
   release 1.3 is not signed off.
-- The revision-3 bench runs 55 s in the sign-off, and no run of it puts an
-  event on the last edge before the core reset asserts.
+- The revision-3 bench runs 55 s in the sign-off, over the 40 s suggested.
+  Its gaps found in the review of release 1.3 (latencies found by aligning
+  reads, no event on the last edge before a core reset, no clear meeting an
+  event and `cfg_rst_n`) are covered by the edge runs of
+  `tb/rsu_edges_tb.sv` (`tb/README.rst`, section Edges of revision 3), which
+  run as own checks and in CI, not in the sign-off's bench. Some edges
+  there are taken from the RTL, where the interface manual names none at
+  the ports.
+- The spare islands of the speed grade are 72, as its own layout's cover
+  gives them, where release 1.2 has 73; the spare check holds the grade to
+  72.
 
 ## Building and testing
 
@@ -238,10 +299,12 @@ has the design file and bench of revision 2, so that run would repeat
 exactly, and CI only reads its configuration (`signoff validate
 signoff/rsu_spare.toml`). For revision 3 it applies the patches (`make
 eco2-source`) and runs `signoff run signoff/rsu_eco2.toml --only
-lock,design,bench`. Last it checks that `make -n signoff` runs nothing
-(`make signoff-dry-check`). On a clean checkout of commit f5a768e with an empty
-HOME the test command passed all 16 steps in 331 s, alone on the
-machine of sign-off run 17, within the 20 minutes set for it.
+lock,design,bench`. For the speed grade it writes its sources (`make
+g12-source`), runs `signoff run signoff/rsu_g12.toml --only
+lock,design,bench` with the bench at 833 ps, the edge runs of revision 3
+and their wrong RTLs (`make edges-bench edges-selftest`), and the grade's
+flow through placement with its SLVT count. Last it checks that `make -n
+signoff` runs nothing (`make signoff-dry-check`). @CI@
 
 `make` builds the GDS of release 1.0 from the RTL; `make views` writes its
 hand-off views (GDS, LEF, Liberty at SS and FF, SPEF, netlist, SDC of each
@@ -261,10 +324,16 @@ change on the layers of `eco/eco2/layers.tcl`, then the final netlist and
 the GDS, with no repair round; `make views-eco2` writes its views, `make
 masks-eco2` lists the masks that differ from release 1.2, `make
 equivalence-eco2` proves the netlist against revision 3 and `make
-eco2-timing` times releases 1.2 and 1.3. `make signoff` rebuilds what
+eco2-timing` times releases 1.2 and 1.3. `make g12-final` lays out the
+speed grade in `build/g12/` by the base flow's rules in a make of its own
+(`g12-place`, `g12-route` and so on run any base target on the grade),
+`make g12-views` writes its views, `make g12-timing` times it on the
+sign-off's extraction, `make picture-g12` draws it with its worst paths, and
+`make edges-bench` and `make edges-selftest` run the edge runs of revision
+3 and their wrong RTLs. `make signoff` rebuilds what
 changed and runs, for each level, the sign-off command and then the
 project's own checks (`own-signoff`, `own-signoff-eco1`,
-`own-signoff-spare`, `own-signoff-eco2`), the abstract and timing-model
+`own-signoff-spare`, `own-signoff-eco2`, `own-signoff-g12`), the abstract and timing-model
 checks among them; `SIGNOFF_FLAGS=--release`
 adds the release bars. `make path-excerpts RUN='sign-off run N'` writes
 the worst paths of each class from the last sign-off output, and `make
@@ -288,13 +357,14 @@ and roles are listed in `tools/README.rst`.
 | `rtl/` | SystemVerilog, one module per file; top `rsu` |
 | `tb/` | testbench, simulation models, four-state check, scan shift bench, product unit test |
 | `model/` | bit-exact reference model and its tests |
-| `tests/` | generator of the bench's cases, generated cases, faulty inputs |
-| `constraints/` | `func.sdc`, `shift.sdc` and `capture.sdc` |
+| `tests/` | generator of the bench's cases, generated cases, faulty inputs, the edge runs' wrong RTLs and make include |
+| `constraints/` | `func.sdc`, `shift.sdc` and `capture.sdc`; `g12/func.sdc`, the functional SDC of the speed grade |
 | `flow/` | one script per stage and the settings by stage |
 | `tools/` | the tool include, the synthesis script, the router's hooks, tool versions |
 | `scripts/` | CI, own checks, hand-off SDC, view checks, path classes, GDS merge, pictures, pin tables |
-| `signoff/` | sign-off configurations of the four releases, locked limits, open items |
+| `signoff/` | sign-off configurations of the five levels, locked limits, open items |
 | `eco/` | ECO 1 and ECO 2: patches of RTL, model, testbench and interface manual, the ECO scripts, their make rules; the make rules of the spare islands |
+| `g12/` | the speed grade: its make include, design file and settings by stage, each added to the base file |
 | `doc/` | plan, interface manual, integration notes, pin tables, design review |
-| `views/` | committed hand-off LEF, Liberty models and SDCs of release 1.0, generated by `make views`, of release 1.1 in `views/rsu_eco1/` (`make views-eco1`), of release 1.2 in `views/rsu_spare/` (`make views-spare`) and of release 1.3 in `views/rsu_eco2/` (`make views-eco2`) |
+| `views/` | committed hand-off LEF, Liberty models and SDCs of release 1.0, generated by `make views`, of release 1.1 in `views/rsu_eco1/` (`make views-eco1`), of release 1.2 in `views/rsu_spare/` (`make views-spare`), of release 1.3 in `views/rsu_eco2/` (`make views-eco2`) and of the speed grade in `views/rsu_g12/` (`make g12-views`) |
 | `runs/` | table of runs, run records, report excerpts |
