@@ -64,3 +64,15 @@ $(eval $(call view_check_rules,,$(OUT),$(VIEWS),$(REPORTS),$(LOGS)))
 # to the run records, for a deliberate commit.
 liberty-check-record: liberty-check
 	cp $(REPORTS)/liberty_check.rst runs/liberty_check.rst
+
+# Probe of one input's hold arc in the SS timing model against flat timing:
+# the model is written again after each of a set of changes, in one session,
+# and the table names what its difference follows. A diagnosis, not a check.
+MODEL_PROBE_PORT ?= s_axil_wvalid
+MODEL_PROBE_CLOCK ?= cfg_clk
+.PHONY: model-probe
+model-probe: $(OUT)/final.odb $(VIEWS)/$(DESIGN)_ss.spef $(OUT)/liberty_check/model.sdc scripts/model_probe.tcl | $(REPORTS)
+	CORNER=ss SETTINGS=$(SETTINGS) DB_IN=$< SPEF=$(VIEWS)/$(DESIGN)_ss.spef SDC=$(OUT)/liberty_check/model.sdc \
+		PORT=$(MODEL_PROBE_PORT) CLOCK=$(MODEL_PROBE_CLOCK) WORK=$(OUT)/model_probe TABLE=$(REPORTS)/model_probe.rst \
+		RUN="make model-probe at commit $$(git describe --always --dirty)" $(call pnr_stage,scripts/model_probe.tcl,$(LOGS)/model_probe.log)
+	tail -1 $(LOGS)/model_probe.log
