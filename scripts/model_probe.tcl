@@ -9,7 +9,8 @@
 # model's first table point (no transition at the port or the clock), and
 # their difference. The database is never written.
 #
-# In: SETTINGS, CORNER, DB_IN, SPEF, SDC, PORT, CLOCK, WORK, TABLE, RUN.
+# In: SETTINGS, CORNER, DB_IN, SPEF, SDC, PORT, CLOCK, WORK, TABLE; the run
+# line is added by scripts/model_probe_open.tcl, which ends the table.
 source $::env(SETTINGS)/common.tcl
 set corner $::env(CORNER)
 set port_name $::env(PORT)
@@ -232,7 +233,5 @@ puts $out ""
 foreach row $rows {
   puts $out "- [lindex $row 0]: [lindex $row 8]"
 }
-puts $out ""
-puts $out "Run: $::env(RUN)."
 close $out
 puts "model-probe: [llength $rows] models written, table $::env(TABLE)"

@@ -71,8 +71,14 @@ liberty-check-record: liberty-check
 MODEL_PROBE_PORT ?= s_axil_wvalid
 MODEL_PROBE_CLOCK ?= cfg_clk
 .PHONY: model-probe
-model-probe: $(OUT)/final.odb $(VIEWS)/$(DESIGN)_ss.spef $(OUT)/liberty_check/model.sdc scripts/model_probe.tcl | $(REPORTS)
+model-probe: $(OUT)/final.odb $(OUT)/final.v $(VIEWS)/$(DESIGN)_ss.spef $(OUT)/liberty_check/model.sdc scripts/model_probe.tcl \
+		scripts/model_probe_open.tcl | $(REPORTS)
 	CORNER=ss SETTINGS=$(SETTINGS) DB_IN=$< SPEF=$(VIEWS)/$(DESIGN)_ss.spef SDC=$(OUT)/liberty_check/model.sdc \
 		PORT=$(MODEL_PROBE_PORT) CLOCK=$(MODEL_PROBE_CLOCK) WORK=$(OUT)/model_probe TABLE=$(REPORTS)/model_probe.rst \
-		RUN="make model-probe at commit $$(git describe --always --dirty)" $(call pnr_stage,scripts/model_probe.tcl,$(LOGS)/model_probe.log)
+		$(call pnr_stage,scripts/model_probe.tcl,$(LOGS)/model_probe.log)
+	SETTINGS=$(SETTINGS) CORNER=ss NETLIST=$(OUT)/final.v SPEF=$(VIEWS)/$(DESIGN)_ss.spef SDC=$(OUT)/liberty_check/model.sdc \
+		PORT=$(MODEL_PROBE_PORT) CLOCK=$(MODEL_PROBE_CLOCK) WORK=$(OUT)/model_probe TABLE=$(REPORTS)/model_probe.rst \
+		RUN="make model-probe at commit $$(git describe --always --dirty)" $(STA) -no_splash -exit scripts/model_probe_open.tcl > $(LOGS)/model_probe_open.log 2>&1 \
+		|| { tail -30 $(LOGS)/model_probe_open.log; exit 1; }
 	tail -1 $(LOGS)/model_probe.log
+	tail -1 $(LOGS)/model_probe_open.log
