@@ -450,6 +450,28 @@ taps; the macros add 7,174 um2.
      - 58,781
      - 8,637.0
      - ``g12.rst``
+   * - sign-off run 22, ``signoff run signoff/rsu_eco2.toml --only rtl`` with sign-off 1.6d on the ECO 2 final DEF of run 21: SIGNOFF PARTIAL, rtl open on its tool item as in runs 17 and 21
+     - 1c79a22
+     - sign-off rtl check only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``excerpts/signoff_run22.txt``
+   * - ``make g12-model-probe``, the grade's SS model as built and written again after each of 12 changes: the hold of ``s_axil_wvalid`` exceeds flat timing by 5.67 ps as built, by 0.00 without the case analysis of ``scan_mode``, by 5.15 to 7.54 ps with the path's cells at another Vt or drive
+     - fcf3ac1
+     - timing models of the final database of run 21
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``excerpts/g12_model_probe.txt``
 
 From sign-off run 1 on, WNS and hold come from the sign-off command with
 extracted parasitics and propagated clocks, and DRC is the sign-off deck's

@@ -282,9 +282,38 @@ Open
 - ``make liberty-check`` on the grade's views fails one row of 49: the SS
   model gives ``s_axil_wvalid`` a hold of 151.20 ps where flat timing of the
   final database reads 145.53 ps, 5.67 ps apart against the check's 5 ps.
-  Flat timing in the session that writes the model, on the same SDC and
-  parasitics, also reads 145.53 ps, and swapping the two SLVT cells of that
-  input to LVT moves both figures by the same amount, so the difference
-  lies in how the model writer forms that arc. The model is the pessimistic
-  one, so an integrator's hold check at that port is safe by 5.67 ps, but
-  the check fails. Release 1.0's models differ by 0.10 ps on the same port.
+  The model is the pessimistic one, so an integrator's hold check at that
+  port is safe by 5.67 ps, but the check fails. Release 1.0's models differ
+  by 0.10 ps on the same port. The row stands in ``signoff/pending`` under
+  the key ``own-signoff-g12:liberty-check:s_axil_wvalid``, since three
+  attempts missed it:
+
+  1. Swapping the two SLVT cells of that input to LVT moved the model's and
+     the flat figure by the same amount.
+  2. ``make g12-model-probe`` (``scripts/model_probe.tcl``, table in
+     ``runs/excerpts/g12_model_probe.txt``, at commit fcf3ac1 on a build
+     whose final DEF, netlist, SS model and SS parasitics equal those of
+     sign-off run 21) writes the SS model again after one change at a time
+     and times the port flat in the same session. The model exceeds flat
+     timing by 5.67 to 6.12 ps at every point of its table that was timed
+     (first, middle and last clock transition, every data transition), so
+     the difference does not follow the transitions. It stays without the
+     OCV derates (+5.97) and without the case analysis of ``scan_en``
+     (+5.67), and is 0.00 when ``scan_mode`` is not held at 0, while flat
+     timing does not move. Each cell of the worst hold path (the input
+     buffer, the AND2 of the write slice's load enable, the seven AO32
+     cells of its enable term and the hold buffer) at another Vt or drive
+     left the check's figure (the larger of rise and fall on each side)
+     between 5.15 and 7.54 ps: it follows the AO32 cell and none of
+     the others, and no variant brings it within 5 ps.
+  3. The open timing analyser's model writer, run by the same target on the
+     final netlist, writes scalar arcs without the OCV derates: its hold of
+     that port lies 16.31 ps below its own flat timing, on the unsafe side,
+     so it cannot stand in for the views stage.
+
+  What limits the figure is therefore how the place-and-route tool's model
+  writer forms this arc when ``scan_mode`` is held by case analysis. Writing
+  the models without that line would make this arc match, but would put the
+  scan-mode reset bypass (the resets straight from their ports) into the
+  functional view, which an integrator would then time as real paths; that
+  was not done.

@@ -236,11 +236,17 @@ Open, and listed where they stand:
 - The timing-model check of the speed grade (`make liberty-check` in
   `make own-signoff-g12`) fails one row of 49: its SS model gives
   `s_axil_wvalid` a hold of 151.20 ps where flat timing reads 145.53 ps,
-  5.67 ps apart against the check's 5 ps. Flat timing in the session that
-  writes the model, on the same SDC and parasitics, reads 145.53 ps too, so
-  the difference comes from how the model is written for that arc, and the
-  model is the pessimistic side. No cause was found, and the layout was
-  not changed for it (`runs/g12.rst`, section Open).
+  5.67 ps apart against the check's 5 ps. The model is the pessimistic
+  side. `make g12-model-probe` (`runs/excerpts/g12_model_probe.txt`) shows
+  that the difference appears only while `scan_mode` is held at 0 by case
+  analysis, and follows the AO32 cells of the write slice's enable term
+  and none of the other cells of the path; no Vt or drive of those cells
+  brings it within 5 ps, and the open timing analyser's model writer can't
+  stand in (scalar arcs without OCV, 16.31 ps on the unsafe side). After
+  these three attempts the row stands in `signoff/pending` as a project's
+  own item (`own-signoff-g12:liberty-check:s_axil_wvalid`), with the best
+  figure, 5.67 ps, and what limits it (`runs/g12.rst`, section Open). The
+  release bar that every own check passes is therefore unmet on this one row.
 - DRC windows outside the draws are unjudged. For the speed grade, 27
   draws judged 223 of 330 windows; the 78 windows without standard
   cells, over the SRAMs, were in no draw, and 29 edge windows with
@@ -259,14 +265,16 @@ Open, and listed where they stand:
 - On `rsu_eco2` alone, the sign-off's rtl check reads the RTL a third
   way, leaves one multiplier register unpaired on each side, the same bit
   named `s1_rows[164]` in that reading and `s1_rows[2][46]` in the
-  netlist, and then fails six multiplier registers that no ECO touched. It is the one row of
+  netlist, and then fails six multiplier registers that no ECO touched. It is the one sign-off row of
   `signoff/pending`, a tool item: the check passes on release 1.2 and on a
   copy of the final DEF in which only the four spare flops that hold the
   history of revision 3 carry the names that the RTL gives them, and `make
   equivalence-eco2` proves every register of the final netlist against the
   revision-3 RTL in its stead. The check's advice, a `[[retimed]]` entry,
   would state a retiming that synthesis never made, and is not taken.
-  Sign-off runs 17 and 21 gave the same result. `rsu_eco2` therefore reads
+  Sign-off runs 17 and 21, and run 22, which ran the rtl check alone again
+  with sign-off 1.6d on the same final DEF (`runs/excerpts/signoff_run22.txt`),
+  gave the same result. `rsu_eco2` therefore reads
   SIGNOFF FAIL with the release bars (SIGNOFF OPEN without them), and
   release 1.3 is not signed off.
 - The revision-3 bench runs 55 s in the sign-off, over the 40 s suggested.
@@ -340,7 +348,10 @@ project's own checks (`own-signoff`, `own-signoff-eco1`,
 checks among them; `SIGNOFF_FLAGS=--release`
 adds the release bars. `make path-excerpts RUN='sign-off run N'` writes
 the worst paths of each class from the last sign-off output, and `make
-liberty-check-record` copies the timing-model table to `runs/`. Every
+liberty-check-record` copies the timing-model table to `runs/`. `make
+g12-model-probe` writes the grade's SS model again after one change at a
+time and times one input flat beside it, a diagnosis of the timing-model
+check's open row, not a check. Every
 stage writes its database under `build/` and reruns only when the content
 of its inputs changes: `scripts/keep_dates.py` gives each tracked file
 whose content is the same as at the last make the date that it had then,
