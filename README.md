@@ -313,8 +313,8 @@ lock,design,bench` with the bench at 833 ps, the edge runs of revision 3
 and their wrong RTLs (`make edges-bench edges-selftest`), and the grade's
 flow through placement with its SLVT count. Last it checks that `make -n
 signoff` runs nothing (`make signoff-dry-check`). On a clean checkout of
-commit bae5ab4 with an empty HOME the test command passed all 21 steps in
-485 s of step time (about 8 minutes), on the machine of sign-off run 21,
+commit 5704ff5 with an empty HOME the test command passed all 21 steps in
+466 s of wall time (about 8 minutes), on the machine of sign-off run 21,
 within the 20 minutes set for it.
 
 `make` builds the GDS of release 1.0 from the RTL; `make views` writes its
