@@ -137,6 +137,10 @@ $(1)/arrival_$(4)_$(5).txt: $(1)/final.odb $(2)/$(DESIGN)_$(5).spef $(call mode_
 		ARRIVAL=$$@ $(call pnr_stage,scripts/clock_arrival.tcl,$(3)/8_views_arrival_$(4)_$(5).log)
 endef
 
+# A level may set MODEL_BYPASS to constraints that leave the scan-mode reset
+# bypass out of its timing models by arcs, in place of the case on scan_mode.
+MODEL_BYPASS ?=
+
 # The views of the final layout in LAYOUT (final.odb, final.v, final.gds),
 # for the release and for an ECO: $(call view_rules,LAYOUT,VIEWS,LOGS).
 # $(FLOW)/views.tcl names build/rsu/final.odb in the stamp of each timing model,
@@ -146,8 +150,10 @@ $(2):
 	mkdir -p $$@
 $(2)/$(DESIGN).lef: $(1)/final.odb $(FLOW)/abstract.tcl $(SETTINGS)/common.tcl | $(2) $(3)
 	DB_IN=$$< VIEWS=$(2) $(call pnr_stage,$(FLOW)/abstract.tcl,$(3)/8_views_lef.log)
-$(1)/model.sdc: $(FUNC_SDC)
-	grep -v set_driving_cell $$< > $$@
+$(1)/model.sdc: $(FUNC_SDC) $(MODEL_BYPASS)
+	$(if $(MODEL_BYPASS),grep -q '^set_case_analysis 0 \[get_ports scan_mode\]' $$<)
+	grep -v set_driving_cell $$< $(if $(MODEL_BYPASS),| grep -v '^set_case_analysis 0 \[get_ports scan_mode\]') > $$@
+	$(if $(MODEL_BYPASS),cat $(MODEL_BYPASS) >> $$@)
 $(2)/$(DESIGN)_%.lib $(2)/$(DESIGN)_%.spef: $(1)/final.odb $(1)/model.sdc $(FLOW)/views.tcl \
 		$(SETTINGS)/common.tcl $(SETTINGS)/route.tcl | $(2) $(3)
 	DB_IN=$$< VIEWS=$(2) CORNER=$$* SDC=$(1)/model.sdc $(call pnr_stage,$(FLOW)/views.tcl,$(3)/8_views_$$*.log)

@@ -13,7 +13,7 @@ G12_SETTINGS := $(sort $(wildcard g12/settings/*.tcl))
 
 G12_VARS = GRADE=g12 OUT=$(G12) FLOW=$(G12_FLOW) SETTINGS=$(G12_FLOW)/settings FUNC_SDC=constraints/g12/func.sdc \
 	RTL_FILES="$(G12_RTL)" VTS="R L SL" FINAL_FROM=$(G12)/8_spare_eco.odb \
-	ECO_SPEF=$(G12)/5_route_signoff.spef
+	ECO_SPEF=$(G12)/5_route_signoff.spef MODEL_BYPASS=constraints/model_bypass.sdc
 
 .PHONY: g12-source g12-flow
 
@@ -31,7 +31,7 @@ G12_SETTINGS := $(sort $(wildcard g12/settings/*.tcl))
 
 G12_VARS = GRADE=g12 OUT=$(G12) FLOW=$(G12_FLOW) SETTINGS=$(G12_FLOW)/settings FUNC_SDC=constraints/g12/func.sdc \
 	RTL_FILES="$(G12_RTL)" VTS="R L SL" FINAL_FROM=$(G12)/8_spare_eco.odb \
-	ECO_SPEF=$(G12)/5_route_signoff.spef
+	ECO_SPEF=$(G12)/5_route_signoff.spef MODEL_BYPASS=constraints/model_bypass.sdc
 
 .PHONY: g12-source g12-flow
 
@@ -103,13 +103,15 @@ g12-signoff-inputs: $(G12)/src.stamp $(G12)/flow.stamp
 # The own checks of release 1.0 run in the grade's make, with the grade's
 # settings and revision 3's four-state bench; the floorplan check holds the
 # layout to the grade's floorplan figures. The spare check and its self-test,
-# the timing on the sign-off's extraction and the edge runs of revision 3
-# with their wrong RTLs follow.
+# the timing on the sign-off's extraction, the arcs of the timing models
+# against those of a case on scan_mode, and the edge runs of revision 3 with
+# their wrong RTLs follow.
 own-signoff-g12: $(G12)/final.v $(G12)/final.def
 	status=0; \
 	$(MAKE) -k $(G12_VARS) XCHECK_TB=$(G12_SRC)/tb own-signoff || status=1; \
 	$(MAKE) $(G12_VARS) check-floorplan CHECK_DEF=$(G12)/final.def || status=1; \
-	$(MAKE) -k g12-spare-check g12-spare-check-selftest g12-timing edges-bench edges-selftest || status=1; exit $$status
+	$(MAKE) -k g12-spare-check g12-spare-check-selftest g12-timing g12-model-bypass-check \
+		g12-model-bypass-check-selftest edges-bench edges-selftest || status=1; exit $$status
 
 g12-spare-check: $(G12)/final.def
 	rm -f $(G12_REPORTS)/spare_check.rpt

@@ -163,6 +163,20 @@ foreach name $cases {
 }
 probe no_case "without the case analysis of [join $cases {, }]"
 
+# the scan-mode reset bypass left out by its arcs instead of by a case on scan_mode
+set bypass [get_cells -quiet -hierarchical *u_bypass]
+if {[llength $bypass] != 2} {
+  error "expected the two reset bypass cells, found [llength $bypass]"
+}
+unset_case_analysis [get_ports scan_mode]
+foreach from {A1 A2 B1} {
+  set_disable_timing -from $from -to Y $bypass
+}
+probe bypass_arcs "without the case analysis of scan_mode, with the arcs of [join [lmap cell $bypass { get_full_name $cell }] { and }] from A1, A2 and B1 disabled"
+foreach from {A1 A2 B1} {
+  unset_disable_timing -from $from -to Y $bypass
+}
+
 # each cell of the worst hold path of the port, with its siblings
 set path [dict get $base_flat fall_path]
 if {[dict get $base_flat rise] > [dict get $base_flat fall]} {

@@ -82,3 +82,31 @@ model-probe: $(OUT)/final.odb $(OUT)/final.v $(VIEWS)/$(DESIGN)_ss.spef $(OUT)/l
 		|| { tail -30 $(LOGS)/model_probe_open.log; exit 1; }
 	tail -1 $(LOGS)/model_probe.log
 	tail -1 $(LOGS)/model_probe_open.log
+
+# A level whose models leave the scan-mode reset bypass out by its arcs
+# (MODEL_BYPASS) must give them the arcs of models written with the case on
+# scan_mode, and no arc of scan_mode. The models of the case are written
+# here for the comparison alone.
+MODEL_CASE := $(OUT)/model_case
+.PHONY: model-bypass-check model-bypass-check-selftest
+$(MODEL_CASE)/$(DESIGN)_%.lib: $(OUT)/final.odb $(OUT)/liberty_check/model.sdc $(FLOW)/views.tcl $(SETTINGS)/common.tcl \
+		$(SETTINGS)/route.tcl | $(LOGS)
+	mkdir -p $(MODEL_CASE)
+	DB_IN=$< VIEWS=$(MODEL_CASE) CORNER=$* SDC=$(OUT)/liberty_check/model.sdc \
+		$(call pnr_stage,$(FLOW)/views.tcl,$(LOGS)/model_case_$*.log)
+model-bypass-check: $(MODEL_CASE)/$(DESIGN)_ss.lib $(MODEL_CASE)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ss.lib \
+		$(VIEWS)/$(DESIGN)_ff.lib scripts/lib_arcs.py
+	test -n "$(MODEL_BYPASS)" || { echo "model-bypass-check: this level sets no MODEL_BYPASS"; exit 1; }
+	grep -q set_disable_timing $(OUT)/model.sdc || { echo "model-bypass-check: $(OUT)/model.sdc disables no arc"; exit 1; }
+	status=0; for corner in ss ff; do \
+		$(PYTHON) scripts/lib_arcs.py $(MODEL_CASE)/$(DESIGN)_$$corner.lib $(VIEWS)/$(DESIGN)_$$corner.lib || status=1; \
+	done; exit $$status
+
+# the comparison must fail on a model with one arc's type changed
+model-bypass-check-selftest: $(VIEWS)/$(DESIGN)_ss.lib scripts/lib_arcs.py
+	rm -rf $(OUT)/bad_arcs && mkdir -p $(OUT)/bad_arcs
+	sed '0,/timing_type : hold_rising;/s//timing_type : non_seq_hold_rising;/' $< > $(OUT)/bad_arcs/$(DESIGN)_ss.lib
+	if $(PYTHON) scripts/lib_arcs.py $< $(OUT)/bad_arcs/$(DESIGN)_ss.lib > $(OUT)/bad_arcs/check.log; then \
+		echo "model-bypass-check passed a model with a changed arc"; exit 1; fi
+	grep -q 'only in .* non_seq_hold_rising' $(OUT)/bad_arcs/check.log || { cat $(OUT)/bad_arcs/check.log; exit 1; }
+	tail -1 $(OUT)/bad_arcs/check.log
