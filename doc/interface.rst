@@ -650,3 +650,45 @@ within 3% on each rail at SS, at the power of the workload at 1.2 GHz with
 3.6 mW in each tile SRAM and 4.8 mW in the knot memory. The tape-out
 database of the grade has 16 scan chains, a capture mode, and islands of
 spare cells with every register within 20 um of one.
+
+Low-power derivative
+--------------------
+
+The low-power derivative ``rsu_lp`` is the block of revision 3 (``ID``
+0x52535503) with clock gating on its SRAMs and on register groups that
+hold their value through most of the workload, laid out afresh at 1.0 GHz
+on the footprint of release 1.3. Ports, registers and function are those
+of revision 3 cycle for cycle at every port, so the SoC floorplan takes any
+of the three blocks unchanged, and only the timing views differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - low-power derivative
+   * - power
+     - at most 52.0 mW at the sustained workload of the revision-3 bench at
+       1.0 GHz, with 3.0 mW added for each tile SRAM and 4.0 mW for the
+       knot memory; release 1.3 reads 70.0 mW
+   * - ``clk``, ``cfg_clk``, scan
+     - as the 1.0 GHz block: 1.0 ns, 2.0 ns with every rising edge on a
+       rising edge of ``clk``, and 5 ns in shift and capture
+   * - clock uncertainty
+     - 30 ps for setup, 10 ps for hold
+   * - timing
+     - setup at SS (0.63 V, 100 C), hold at SS and FF, in func, shift and
+       capture, with the port budgets and on-chip variation derates of the
+       1.0 GHz block; the setup and hold checks of every clock gate's
+       enable count as any other
+   * - throughput
+     - at least one sample per lane per cycle on the workload
+   * - threshold voltage
+     - SLVT on at most 28% of the cells; leakage is stated with every run
+   * - static IR drop
+     - within 3% on each rail at SS, at the power of the workload
+
+The die, every pin and the M9 supply straps are those of release 1.3, and
+signals use M1 to M7. The pass-through keeps exactly two register stages.
+The tape-out database has 16 scan chains with every bit shifted, a capture
+mode in which every clock gate is held open through its test enable, as in
+shift, and the spare islands of release 1.2.

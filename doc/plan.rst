@@ -1076,3 +1076,349 @@ units and paths from the ports to their first registers, which a change of
 floorplan does not shorten, so none is planned before the trial. The trial
 placement is read for the port classes in particular, since their registers
 already stand at the pins.
+
+Low-power derivative
+--------------------
+
+The derivative ``rsu_lp`` is revision 3 with clock gating in its RTL, laid
+out afresh at 1.0 GHz on the die, pins and supply straps of release 1.3. Its
+targets are those of the interface manual (section Low-power derivative):
+at most 52.0 mW at the sustained workload, which is 25.7% below release
+1.3, with every other target of the 1.0 GHz block. This section was
+written before the first synthesis of the derivative, and the run record
+of the derivative gives what came of it.
+
+Power budget
+~~~~~~~~~~~~
+
+The sign-off's power check on the release 1.0 layout at 1.0 GHz reads
+69.98 mW at the workload, and release 1.3 reads within 0.02 mW of it.
+Sign-off runs the workload test on the final netlist and takes the activity
+of every pin from it, clock pins included, so a gated clock counts in the
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - mW
+     - share
+   * - SRAMs, locked per-instance power (3.0 mW a tile SRAM, 4.0 mW the
+       knot memory)
+     - 28.00
+     - 40.0%
+   * - SRAMs, clock pin energy of the views (1.345 pJ on every edge)
+     - 24.30
+     - 34.7%
+   * - SRAMs, other internal, switching and leakage
+     - 1.52
+     - 2.2%
+   * - registers (sequential)
+     - 8.06
+     - 11.5%
+   * - combinational logic
+     - 5.32
+     - 7.6%
+   * - clock tree
+     - 2.78
+     - 4.0%
+   * - total
+     - 69.98
+     -
+
+The leakage of 1.39 mW is inside these rows, and 1.16 mW of it is the
+SRAMs'. The SRAM views charge 1.345 pJ on each of the two edges of every
+clock cycle, whatever ``ce_in`` does, which is 2.70 mW in each of the nine
+SRAMs. In the workload ``ce_in`` is high on 26 to 28% of cycles for each
+tile SRAM and on 16% for the knot memory. The block has eight clock gates,
+on the four resampler lanes, the vertical filter, the solver, binning and
+the alignment slots, and nearly all of its 9,474 registers are clocked on
+every edge.
+
+By unit, the power of the named cells is taken from the instances' names,
+and the clock buffers and logic with flat names are split among the units
+that they feed (``make power-budget``, ``runs/excerpts/lp_budget.txt``).
+Quiet registers are those whose outputs toggle less than once in 100 ns of
+the workload, and their column gives what their clock pins and internal
+power cost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - SRAMs, mW
+     - registers, mW
+     - logic and clock buffers, mW
+     - total, mW
+     - quiet registers
+   * - tile buffer
+     - 1,350
+     - 46.99
+     - 1.10
+     - 1.16
+     - 49.25
+     - 347, 0.32 mW
+   * - knot memory
+     - 538
+     - 6.84
+     - 0.50
+     - 0.29
+     - 7.63
+     - 152, 0.15 mW
+   * - resampler
+     - 3,243
+     -
+     - 3.42
+     - 3.77
+     - 7.19
+     - 1,351, 1.20 mW
+   * - pass-through
+     - 544
+     -
+     - 0.94
+     - 1.50
+     - 2.45
+     - 0
+   * - row interpolator
+     - 827
+     -
+     - 0.74
+     - 0.32
+     - 1.07
+     - 752, 0.68 mW
+   * - binning
+     - 1,200
+     -
+     - 0.58
+     - 0.39
+     - 0.97
+     - 342, 0.17 mW
+   * - solver
+     - 1,156
+     -
+     - 0.35
+     - 0.20
+     - 0.55
+     - 761, 0.22 mW
+   * - smoother
+     - 335
+     -
+     - 0.31
+     - 0.14
+     - 0.45
+     - 334, 0.31 mW
+   * - register file
+     - 263
+     -
+     - 0.13
+     - 0.07
+     - 0.20
+     - 261, 0.13 mW
+   * - reset synchronizers and logic that reaches no unit
+     - 4
+     -
+     - 0.00
+     - 0.23
+     - 0.24
+     - 4, 0.00 mW
+
+By how they load, the register bits of each unit fall into four classes
+(``lp/scripts/load_profile.py`` on the workload test of revision 3, 59,502
+cycles after the core reset). Registers that take their next value on every
+edge are counted as loading every cycle, whatever that value is. Each cell
+gives the bits and the mean share of cycles on which a bit of theirs takes
+a new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - every cycle
+     - on a valid
+     - only at frame end
+     - only at configuration
+   * - tile buffer
+     - 869, 20.5%
+     - 483, 36.1%
+     -
+     -
+   * - knot memory
+     - 20, 12.3%
+     - 519, 7.9%
+     -
+     -
+   * - resampler
+     - 1,557, 65.0%
+     - 1,506, 31.5%
+     -
+     -
+   * - pass-through
+     - 544, 100%
+     -
+     -
+     -
+   * - row interpolator
+     - 243, 1.5%
+     - 604, 1.0%
+     -
+     -
+   * - binning
+     - 13, 2.6%
+     - 1,245, 4.0%
+     -
+     -
+   * - solver
+     - 644, 6.3%
+     - 2, 0.0%
+     - 524, 2.2%
+     -
+   * - smoother
+     - 217, 0.9%
+     -
+     - 148, 0.5%
+     -
+   * - register file
+     - 1, 0.0%
+     - 101, 0.3%
+     -
+     - 165, 0.0%
+   * - reset synchronizers
+     - 4, 0.0%
+     -
+     -
+     -
+
+The quiet registers cost 3.16 mW of the 8.06 mW of registers, and they are
+what lever 2 can take. The pass-through loads on every cycle and has
+nothing to gate.
+
+Levers
+~~~~~~
+
+The savings below are estimates made before any change, from the figures
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - estimate
+     - basis
+   * - 1. a clock gate on each SRAM's clock, open on the cycles on which
+       that SRAM reads or writes
+     - 18.0 mW
+     - 2.70 mW times the idle share, 72 to 74% for each tile SRAM and 84%
+       for the knot memory
+   * - 2. clock gates on register groups that hold their value through
+       most of the workload
+     - 2.5 to 3.5 mW
+     - about 0.6 uW of clock pin power a register at 1 GHz, and the
+       leaf buffers below each gate
+   * - 3. data gating of multiplier and filter operands while a lane or
+       the solver is idle
+     - under 0.3 mW
+     - the resampler lanes are busy on nearly every cycle of the
+       workload, so only the solver's products idle
+   * - 4. the clock tree: gates near their registers, fewer and smaller
+       buffers
+     - about 0.3 mW
+     - the tree's 2.78 mW, of which the gated branches stop
+   * - 5. Vt and sizing recovery on paths with slack
+     - about 0.2 mW
+     - 0.23 mW of logic leakage and the drive of cells on paths with slack
+
+Levers 1 and 2 are taken first, and the estimate with both is 48 to 49 mW,
+3 to 4 mW under the target. A gate costs about 2 uW at 1 GHz, so a group
+pays for its gate from about five registers that stand idle most of the
+time. Levers 3 to 5 are taken only as far as the trial shows them needed.
+
+A real memory gates most of its clock power inside itself while ``ce_in``
+is low, and the kit's SRAM view does not. Lever 1 saves 18.0 mW in the
+sign-off's figure only because the view charges every edge, so on a real
+memory most of it would be saved already. That is 83% of the planned
+saving. The records therefore give the saving of each lever apart and say
+how much of the total rests on that view.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every gate is the kit's latch-based gate ``ICGx1_ASAP7_75t_R`` behind
+``rsu_clock_gate``, as in revision 3. Its reset input opens the gate while
+the domain's synchronized reset is asserted, so registers behind a closed
+gate still take their reset values. Its test enable is ``scan_en`` or
+``scan_mode``, formed once at the top, so every gate is open in shift and
+in capture, where ``scan_mode`` stays high, and the scan chains and capture
+see an ungated clock.
+
+The latch is transparent while the clock is low, so the enable has the
+whole cycle up to the gate's setup before the rising edge. Each enable is
+formed from the same signals as the loads that it serves, never from a
+registered copy. The enable of an SRAM gate is that SRAM's ``ce``, which
+already meets the SRAM's own setup, and the SRAM gate stands beside the
+SRAM's clock pin, so the enable's path is that of ``ce_in`` plus the
+difference of the two setups. The setup and hold checks of every gate's
+enable are timed at SS and FF in every mode, and must be at or above 0 as
+any other slack.
+
+Each SRAM gate is placed and fixed beside its SRAM's clock pin before
+global placement. The SRAM branches of the clock tree then drive the gates'
+clock pins instead of the SRAMs', with the early arrival still measured at
+the SRAM pin through the gate, so the SRAM inputs keep their hold without
+rows of hold buffers. Each register gate is placed by the placer among its
+registers and drives a tree of its own, as in release 1.0. The project's
+own clock figures are read after the clock tree and on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.0 after the clock tree
+   * - spread of the ``clk`` register arrivals at SS (max less min)
+     - 30 ps
+     - 13.1 ps
+   * - mean insertion delay of ``clk`` at SS
+     - 300 ps
+     - 246.4 ps
+   * - lead of each SRAM clock pin on the ``clk`` mean at SS
+     - 45 to 80 ps
+     - 62.6 to 67.1 ps
+   * - port registers against their clock's mean at SS
+     - within 25 ps
+     - -3.2 to +5.2 ps
+
+RTL
+~~~
+
+Each change is a patch on revision 3 in its own file in ``lp/rtl/``, named
+after the line of the power budget above that calls for it. The function
+stays that of revision 3: the locked bench and the edge runs pass on the
+patched RTL and on the final netlist, the workload gives at least one
+sample per lane per cycle, the pass-through keeps its two register stages
+and ``ID`` reads 0x52535503. A register keeps its own load condition of
+revision 3, and only its clock changes to the gated one, so the data paths
+do not change. A new bench run asserts that every cycle on which an SRAM's
+``ce_in`` is high meets an open gate on that SRAM's clock, and that every
+gated register group loads only on cycles on which its gate is open.
+
+IR drop and power after the changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With levers 1 and 2 the estimate is 48 to 49 mW. The 28.0 mW of locked
+SRAM power stays, so the current falls by about 30%, most of it from the
+SRAM pins. Release 1.0 reads a static drop of 2.456% on VSS at SS (sign-off
+run 17), and the same grid at the lower current gives about 1.7%, within
+the 3% limit with the grid of release 1.3 unchanged.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps the outline, the macro places, the pin places, the
+power grid, the slices and the slice plan of release 1.0, and the spare
+islands of release 1.2 are added to its routed design, as in the speed
+grade. The nine SRAM gates are the only new fixed cells, each in the rows
+beside its SRAM's clock pin. The stage scripts are those of release 1.0, run
+from a copy beside the derivative's settings (``lp/settings``), and the
+clock tree stage of the derivative differs only in taking the SRAM gates
+onto the SRAM branches.
