@@ -52,3 +52,9 @@ gate_sim = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) > $
 
 # four-state RTL simulation from power-up: $(call four_state_sim,FILELIST,TOP,LOG)
 four_state_sim = $(SIM) sim -f $(1) --top $(2) +period_ns=1 > $(3) 2>&1
+
+# power estimate: gate-level simulation of one bench test with the toggles
+# of every net under SCOPE written as SAIF, timing off:
+# $(call activity_sim,FILELIST,TOP,PLUSARGS,SCOPE,SAIF,LOG)
+activity_sim = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) $(3) \
+	--activity $(5) --activity-scope $(4) > $(6) 2>&1
