@@ -228,6 +228,9 @@ include scripts/checks.mk
 # the worst paths of each class from a sign-off output, for the run record
 include scripts/paths.mk
 
+# the power budget from a sign-off output, and the flow's power estimate
+include scripts/power.mk
+
 # The releases after 1.0 build on its layout; the speed grade's own make
 # (GRADE set) reads none of them.
 ifeq ($(GRADE),)
