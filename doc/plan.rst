@@ -1225,7 +1225,7 @@ power cost.
 
 By how they load, the register bits of each unit fall into four classes
 (``lp/scripts/load_profile.py`` on the workload test of revision 3, 59,502
-cycles after the core reset). Registers that take their next value on every
+cycles after the core reset, ``lp/load_profile.txt``). Registers that take their next value on every
 edge are counted as loading every cycle, whatever that value is. Each cell
 gives the bits and the mean share of cycles on which a bit of theirs takes
 a new value.
@@ -1249,7 +1249,7 @@ a new value.
      -
      -
    * - resampler
-     - 1,557, 65.0%
+     - 1,777, 65.2%
      - 1,506, 31.5%
      -
      -
@@ -1280,9 +1280,9 @@ a new value.
      -
    * - register file
      - 1, 0.0%
-     - 101, 0.3%
      -
-     - 165, 0.0%
+     -
+     - 266, 0.1%
    * - reset synchronizers
      - 4, 0.0%
      -

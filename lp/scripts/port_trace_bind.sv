@@ -1,0 +1,1 @@
+bind rsu rsu_port_trace u_port_trace (.*);
