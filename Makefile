@@ -256,17 +256,22 @@ endif
 # the speed grade at 1.2 GHz, laid out afresh from revision 3
 include g12/g12.mk
 
+# the low-power derivative at 1.0 GHz, revision 3 with power patches
+include lp/lp.mk
+
 # The whole sign-off of release 1.0, of the ECO on it, of the spare-cell
-# layout, of ECO 2 and of the speed grade: the command on each final layout, then the project's
-# own checks on each. All run, and any failure fails it. SIGNOFF_FLAGS may
-# add --release or --record. Only the lines that start make again hold
-# $(MAKE), so that a dry run (make -n signoff) runs no sign-off. The failures
-# are collected in a file, because each line runs in a shell of its own.
+# layout, of ECO 2, of the speed grade and of the low-power derivative: the
+# command on each final layout, then the project's own checks on each. All
+# run, and any failure fails it. SIGNOFF_FLAGS may add --release or
+# --record. Only the lines that start make again hold $(MAKE), so that a dry
+# run (make -n signoff) runs no sign-off. The failures are collected in a
+# file, because each line runs in a shell of its own.
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 signoff: $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES) $(ECO1)/final.def $(ECO1)/final.gds $(ECO1)/1_synth.v \
 		$(call view_files,$(ECO1_VIEWS)) $(SPARE)/final.def $(SPARE)/final.gds $(call view_files,$(SPARE_VIEWS)) \
-		$(ECO2)/final.def $(ECO2)/final.gds $(ECO2)/1_synth.v $(call view_files,$(ECO2_VIEWS)) g12-signoff-inputs
+		$(ECO2)/final.def $(ECO2)/final.gds $(ECO2)/1_synth.v $(call view_files,$(ECO2_VIEWS)) g12-signoff-inputs \
+		lp-signoff-inputs
 	rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || echo $(DESIGN) >> $(SIGNOFF_FAILED)
 	$(MAKE) -k own-signoff || echo own-signoff >> $(SIGNOFF_FAILED)
@@ -278,6 +283,8 @@ signoff: $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES) $(ECO1)/final.def $(ECO
 	$(MAKE) -k own-signoff-eco2 || echo own-signoff-eco2 >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/rsu_g12.toml $(SIGNOFF_FLAGS) || echo rsu_g12 >> $(SIGNOFF_FAILED)
 	$(MAKE) -k own-signoff-g12 || echo own-signoff-g12 >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/rsu_lp.toml $(SIGNOFF_FLAGS) || echo rsu_lp >> $(SIGNOFF_FAILED)
+	$(MAKE) -k own-signoff-lp || echo own-signoff-lp >> $(SIGNOFF_FAILED)
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # A dry run of the sign-off must run nothing and change nothing. The command

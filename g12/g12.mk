@@ -17,24 +17,8 @@ G12_VARS = GRADE=g12 OUT=$(G12) FLOW=$(G12_FLOW) SETTINGS=$(G12_FLOW)/settings F
 
 .PHONY: g12-source g12-flow
 
-# sources and scripts are written by the make that starts the grade's
+# sources and scripts are written by the make that starts the grade's own
 ifeq ($(GRADE),)
-# spare islands of release 1.2 are added to its routed design.
-G12 := $(BUILD)/g12
-G12_SRC := $(G12)/src
-G12_FLOW := $(G12)/flow
-G12_REPORTS := $(G12)/reports
-G12_LOGS := $(G12)/logs
-G12_PATCHES := $(sort $(wildcard g12/rtl/*.patch))
-G12_RTL := $(patsubst rtl/%,$(G12_SRC)/rtl/%,$(RTL_FILES))
-G12_SETTINGS := $(sort $(wildcard g12/settings/*.tcl))
-
-G12_VARS = GRADE=g12 OUT=$(G12) FLOW=$(G12_FLOW) SETTINGS=$(G12_FLOW)/settings FUNC_SDC=constraints/g12/func.sdc \
-	RTL_FILES="$(G12_RTL)" VTS="R L SL" FINAL_FROM=$(G12)/8_spare_eco.odb \
-	ECO_SPEF=$(G12)/5_route_signoff.spef MODEL_BYPASS=constraints/model_bypass.sdc
-
-.PHONY: g12-source g12-flow
-
 # revision 3 with the grade's own patches, under $(G12_SRC)
 g12-source: $(G12)/src.stamp
 $(G12)/src.stamp: $(ECO1_PATCHES) $(ECO2_PATCHES) $(G12_PATCHES) $(ECO1_BASE) g12/g12.mk
