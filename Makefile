@@ -259,6 +259,9 @@ include g12/g12.mk
 # the low-power derivative at 1.0 GHz, revision 3 with power patches
 include lp/lp.mk
 
+# the derivative's clock gates and the registers that each gates
+include scripts/picture_lp.mk
+
 # The whole sign-off of release 1.0, of the ECO on it, of the spare-cell
 # layout, of ECO 2, of the speed grade and of the low-power derivative: the
 # command on each final layout, then the project's own checks on each. All
