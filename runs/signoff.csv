@@ -55,6 +55,20 @@ rsu_g12,setup_slack_ns,0.01616
 rsu_g12,synth_cells,50266
 rsu_g12,timed_endpoints,60329
 rsu_g12,wire_length_um,409708
+rsu_lp,bench_samples_per_lane_cycle,1
+rsu_lp,cell_area_um2,8906.15
+rsu_lp,core_area_um2,27534.7
+rsu_lp,die_area_um2,30535.6
+rsu_lp,excepted_endpoints,8
+rsu_lp,exceptions,14
+rsu_lp,hold_slack_ns,0.007313
+rsu_lp,max_delays_ns,3
+rsu_lp,period_ns,1
+rsu_lp,power_mw,48.8119
+rsu_lp,setup_slack_ns,0.025911
+rsu_lp,synth_cells,49792
+rsu_lp,timed_endpoints,60476
+rsu_lp,wire_length_um,426943
 rsu_spare,bench_samples_per_lane_cycle,1
 rsu_spare,cell_area_um2,8728.62
 rsu_spare,core_area_um2,27534.7
