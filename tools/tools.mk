@@ -58,3 +58,8 @@ four_state_sim = $(SIM) sim -f $(1) --top $(2) +period_ns=1 > $(3) 2>&1
 # $(call activity_sim,FILELIST,TOP,PLUSARGS,SCOPE,SAIF,LOG)
 activity_sim = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) $(3) \
 	--activity $(5) --activity-scope $(4) > $(6) 2>&1
+
+# The gating runs of the low-power derivative: the four-state run on one
+# simulation thread and one build thread, so that a run stays within about
+# two cores. $(call four_state_sim_narrow,FILELIST,TOP,LOG)
+four_state_sim_narrow = $(SIM) sim -f $(1) --top $(2) --threads 1 --build-threads 1 +period_ns=1 > $(3) 2>&1
