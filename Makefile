@@ -258,6 +258,9 @@ include g12/g12.mk
 
 # the low-power derivative at 1.0 GHz, revision 3 with power patches
 include lp/lp.mk
+ifeq ($(GRADE),)
+include tests/gating/gating.mk
+endif
 
 # the derivative's clock gates and the registers that each gates
 include scripts/picture_lp.mk

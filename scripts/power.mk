@@ -71,7 +71,7 @@ power-estimate:
 		--models $(wildcard $(POWER_SRC)/tb/models/*.sv) --bench $(POWER_SRC)/tb/rsu_tb.sv --out $(POWER_RUN_DIR)
 
 # the bench reads its cases from the source root
-	cd $(POWER_SRC) && $(call activity_sim,$(abspath $(POWER_RUN_DIR))/files.f,rsu_tb,+test=$(POWER_TEST) +period_ns=1,rsu_tb.dut,$(abspath $(POWER_RUN_DIR))/activity.saif,$(abspath $(POWER_RUN_DIR))/sim.log); \
+	(cd $(POWER_SRC) && $(call activity_sim,$(abspath $(POWER_RUN_DIR))/files.f,rsu_tb,+test=$(POWER_TEST) +period_ns=1,rsu_tb.dut,$(abspath $(POWER_RUN_DIR))/activity.saif,$(abspath $(POWER_RUN_DIR))/sim.log)); \
 		status=$$?; tail -2 $(POWER_RUN_DIR)/sim.log; \
 		[ $$status -eq 0 ] && [ "$$(tail -1 $(POWER_RUN_DIR)/sim.log)" = "BENCH PASS" ] && [ -s $(POWER_RUN_DIR)/activity.saif ]
 	date +%s > $(POWER_RUN_DIR)/simulated
