@@ -258,6 +258,8 @@ include g12/g12.mk
 
 # the low-power derivative at 1.0 GHz, revision 3 with power patches
 include lp/lp.mk
+
+# the runs that hold the derivative's clock gates to revision 3
 ifeq ($(GRADE),)
 include tests/gating/gating.mk
 endif

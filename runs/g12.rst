@@ -240,8 +240,12 @@ of two kinds:
 - 78 windows hold no standard cell: those over the eight tile SRAMs and the
   knot memory, whose GDS is empty, and parts of the die margin beside them.
   The script places a clip by its cells and would stop on a clip without
-  any, and none of the 1,700-odd clips was such a clip, so the draws
-  appear to take only windows with cells. Only the wires and straps over
+  any, and none of the 1,700-odd clips was such a clip. The drc check's
+  own output does not name its windows: ``report.json`` gives only their
+  count ("the deck ran on 66 of the die's 330 windows"), and the clips
+  ``window0.gds`` to ``window65.gds`` and their logs carry no place. That
+  the draws take only windows with cells is therefore inferred from where
+  the clips fell, not stated by the check. Only the wires and straps over
   the SRAMs lie in these windows, and no draw judged them.
 - 29 windows with cells: along the top edge of the die, beside the
   knot memory and in the sparse south-east corner. Each holds few cells, so
