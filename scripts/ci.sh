@@ -1,6 +1,6 @@
 #!/bin/bash
 # continuous integration: sign-off front end, flow through placement, equivalence, early sign-off, floorplan check,
-# the front ends of revisions 2 and 3 and of the speed grade, and a dry run of the sign-off target
+# the front ends of revisions 2 and 3, of the speed grade and of the low-power derivative, and a dry run of the sign-off target
 set -u
 cd "$(dirname "$0")/.."
 
@@ -65,6 +65,13 @@ step g12-front signoff run signoff/rsu_g12.toml --only lock,design,bench
 step edges make -j 4 edges-bench edges-selftest
 step g12-flow make g12-place
 step g12-vt-share make g12-vt-share
+
+# the low-power derivative: revision 3 with its power patches and the bench
+# on them, the edge runs, and the gating runs with their wrong RTLs
+step lp-source make lp-source
+step lp-front signoff run signoff/rsu_lp.toml --only lock,design,bench
+step lp-edges make lp-edges
+step lp-gating make lp-gating lp-gating-selftest
 
 # the dry run of make signoff
 step signoff-dry-run make signoff-dry-check
