@@ -675,6 +675,82 @@ scan chains are the grade's own, 16 of them, with the capture
 mode of release 1.1, and the chain listing is written by its placement to
 ``build/g12/reports/scan_chains.txt``. The grade is judged with
 ``signoff/rsu_g12.toml``, and ``make g12-final`` builds it from the RTL of
-revision 3 beside releases 1.0 to 1.3. Its hold model of ``s_axil_wvalid``
-at SS reads 5.67 ps more than flat timing of the layout (README, Status),
-which errs on the safe side at that port.
+revision 3 beside releases 1.0 to 1.3. Its timing models leave ``scan_mode`` out by disabling the arcs that it
+reaches, in place of the case on ``scan_mode`` of the hand-off SDCs, and
+match flat timing of the layout within 5 ps on every port.
+
+Low-power derivative
+--------------------
+
+The low-power derivative ``rsu_lp`` is the block of revision 3 with clock
+gates on its nine SRAMs and on 48 register groups, laid out afresh at 1.0
+GHz (interface manual, section Low-power derivative). It is release 2.1 of
+the project. The SoC floorplan takes it in place of release 1.3 or of the
+speed grade unchanged: the die, every signal pin with its place, layer and
+order, and the supply straps on M9 are those of release 1.3, and its LEF
+equals that of release 1.3 but for its first line. The frozen check of the
+sign-off holds its ports, pins, pin order, outline and M9 wires to the
+final DEF of release 1.0, which 1.3 shares. Ports, registers, function,
+clocks and budgets are those of release 1.3.
+
+What an integrator changes for the derivative is the views alone: the
+timing models and hand-off SDCs of ``views/rsu_lp/``, which ``make
+lp-views`` writes with the GDS, netlist, SPEF and slice report to
+``build/lp/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - derivative, sign-off run 23
+   * - power at the workload
+     - 70.0 mW
+     - 48.8 mW
+   * - of it, SRAMs: locked, clock pins of the views, other
+     - 28.0, 24.2, 1.6 mW
+     - 28.0, 6.2, 1.4 mW
+   * - registers, clock tree and gates, logic
+     - 8.1, 2.8, 5.3 mW
+     - 5.3, 2.4, 5.4 mW
+   * - leakage, within the rows above
+     - 1.39 mW
+     - 1.42 mW
+   * - ``clk`` insertion delay, SS and FF
+     - 232.4 ps, 134.5 ps
+     - 248.1 ps, 146.9 ps
+   * - ``cfg_clk`` insertion delay, SS and FF
+     - 251.6 ps, 146.3 ps
+     - 248.1 ps, 144.5 ps
+   * - setup at SS, func
+     - +23.7 ps
+     - +25.9 ps
+   * - hold at FF
+     - +1.465 ps
+     - +7.3 ps
+   * - static IR drop per rail at SS
+     - 2.46% on VSS
+     - 2.49% (15.7 mV) on VSS, 1.92% on VDD
+   * - clock gates, spare islands
+     - 8, 73 islands
+     - 57, 87 islands
+
+The power of release 1.3 by kind is that of the release 1.0 layout, which
+release 1.3 reads within 0.02 mW of (``runs/excerpts/lp_budget.txt``).
+Of the 21.2 mW that the derivative saves, 18.0 mW, or 85%, is clock-pin
+energy that the kit's SRAM views charge on every clock edge whatever
+``ce_in`` does, and which the gates in front of the SRAMs stop on idle
+cycles. A real memory gates most of its clock power inside itself while
+``ce_in`` is low, so with such a memory the derivative would save about
+the 3.0 mW of its register gates, and the SoC's power budget should take
+the derivative's figure as one of the kit's views. The locked SRAM powers
+of 3.0 mW and 4.0 mW stay in both columns.
+
+Each clock gate is held open in shift and in capture through its test
+enable, which is ``scan_en`` or ``scan_mode``, so the scan chains and the
+capture mode see ungated clocks, and patterns cannot test the gates'
+enable logic. The derivative's 16 chains and their listing are its own
+(``build/lp/reports/scan_chains.txt``). Its timing models leave
+``scan_mode`` out by the arcs that it reaches, as the speed grade's do. The
+derivative is judged with ``signoff/rsu_lp.toml``, and ``make lp-final``
+builds it from the RTL of revision 3 and the patches of ``lp/rtl``.

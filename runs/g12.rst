@@ -280,44 +280,41 @@ check, timing on the sign-off's extraction, the edge runs and every
 self-test) but the timing-model check below
 (``runs/excerpts/signoff_run21.txt``).
 
-Open
-----
+Timing models
+-------------
 
-- ``make liberty-check`` on the grade's views fails one row of 49: the SS
-  model gives ``s_axil_wvalid`` a hold of 151.20 ps where flat timing of the
-  final database reads 145.53 ps, 5.67 ps apart against the check's 5 ps.
-  The model is the pessimistic one, so an integrator's hold check at that
-  port is safe by 5.67 ps, but the check fails. Release 1.0's models differ
-  by 0.10 ps on the same port. The row stands in ``signoff/pending`` under
-  the key ``own-signoff-g12:liberty-check:s_axil_wvalid``, since three
-  attempts missed it:
+In release 2.0, ``make liberty-check`` on the grade's views failed one row
+of 49: the SS model gave ``s_axil_wvalid`` a hold of 151.20 ps where flat
+timing of the final database reads 145.53 ps, 5.67 ps apart against the
+check's 5 ps, with the model on the pessimistic side. Three attempts missed
+it, and the row stood in ``signoff/pending``:
 
-  1. Swapping the two SLVT cells of that input to LVT moved the model's and
-     the flat figure by the same amount.
-  2. ``make g12-model-probe`` (``scripts/model_probe.tcl``, table in
-     ``runs/excerpts/g12_model_probe.txt``, at commit fcf3ac1 on a build
-     whose final DEF, netlist, SS model and SS parasitics equal those of
-     sign-off run 21) writes the SS model again after one change at a time
-     and times the port flat in the same session. The model exceeds flat
-     timing by 5.67 to 6.12 ps at every point of its table that was timed
-     (first, middle and last clock transition, every data transition), so
-     the difference does not follow the transitions. It stays without the
-     OCV derates (+5.97) and without the case analysis of ``scan_en``
-     (+5.67), and is 0.00 when ``scan_mode`` is not held at 0, while flat
-     timing does not move. Each cell of the worst hold path (the input
-     buffer, the AND2 of the write slice's load enable, the seven AO32
-     cells of its enable term and the hold buffer) at another Vt or drive
-     left the check's figure (the larger of rise and fall on each side)
-     between 5.15 and 7.54 ps: it follows the AO32 cell and none of
-     the others, and no variant brings it within 5 ps.
-  3. The open timing analyser's model writer, run by the same target on the
-     final netlist, writes scalar arcs without the OCV derates: its hold of
-     that port lies 16.31 ps below its own flat timing, on the unsafe side,
-     so it cannot stand in for the views stage.
+1. Swapping the two SLVT cells of that input to LVT moved the model's and
+   the flat figure by the same amount.
+2. ``make g12-model-probe`` (``scripts/model_probe.tcl``, table in
+   ``runs/excerpts/g12_model_probe.txt``) writes the SS model again after
+   one change at a time and times the port flat in the same session. The
+   model exceeded flat timing by 5.67 to 6.12 ps over its table, stayed
+   without the OCV derates (+5.97) and without the case analysis of
+   ``scan_en`` (+5.67), and fell to 0.00 when ``scan_mode`` was not held
+   at 0, while flat timing did not move. No Vt or drive of the cells of the
+   worst hold path brought it within 5 ps.
+3. The open timing analyser's model writer writes scalar arcs without the
+   OCV derates, 16.31 ps below its own flat timing, on the unsafe side.
 
-  What limits the figure is therefore how the place-and-route tool's model
-  writer forms this arc when ``scan_mode`` is held by case analysis. Writing
-  the models without that line would make this arc match, but would put the
-  scan-mode reset bypass (the resets straight from their ports) into the
-  functional view, which an integrator would then time as real paths; that
-  was not done.
+Writing the models without the case on ``scan_mode`` would have timed the
+scan-mode reset bypass into the functional view, so a fourth attempt left
+the bypass out by disabling its arcs instead: ``A1``, ``A2`` and ``B1`` to
+``Y`` of both reset synchronizers' ``u_bypass`` cells, with the case line
+dropped from the models' SDC alone. The probe's row ``bypass_arcs`` (run
+at commit 3558077) reads 0.00 ps on both edges of the port, and the whole
+check then passed every row, 3,532 figures within 5 ps. ``make
+g12-model-bypass-check`` writes the models with the case once more and
+compares the arcs: the same 1,379 at each corner, and none of
+``scan_mode``, so the functional view still leaves the bypass out. The
+grade's views (``views/rsu_g12/rsu_ss.lib`` and ``rsu_ff.lib``) were
+written again this way, and the row left ``signoff/pending``. The
+constraints are ``constraints/model_bypass.sdc``, which also disables the
+clock gates' test-enable arcs for the low-power derivative, whose
+``scan_mode`` reaches them; on the grade that leaves the models as they
+were.
