@@ -472,10 +472,76 @@ taps; the macros add 7,174 um2.
      - \-
      - \-
      - ``excerpts/g12_model_probe.txt``
+   * - ``make g12-model-probe`` again, with the row of the reset bypass's arcs disabled in place of the case on ``scan_mode``: 0.00 ps; the whole timing-model check of models written that way passes every row
+     - 3558077
+     - timing models of the final database of run 21
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``excerpts/g12_model_probe.txt``
+   * - trial placement of the derivative, patches 01 and 02 (``make lp-place``)
+     - work tree before a78bb6f
+     - placement
+     - 0 (worst +11.8)
+     - 0
+     - -5.7
+     - none
+     - \-
+     - 55,358
+     - \-
+     - ``lp.rst``
+   * - the derivative with patches 01 and 02 routed (``make lp-final``), then sign-off ``--only power,ir``: 51.82 mW
+     - work tree before a78bb6f
+     - final
+     - \-
+     - \-
+     - \-
+     - none
+     - \-
+     - \-
+     - \-
+     - ``excerpts/lp_budget_lever1.txt``
+   * - the derivative with patches 01 to 15 and the clock skew bound at 50 ps: ``clk`` spread 34.9 ps against the plan's 30, so run again with 25 ps
+     - work tree before a78bb6f
+     - final
+     - \-
+     - \-
+     - +6.0
+     - none
+     - \-
+     - \-
+     - \-
+     - ``lp.rst``
+   * - sign-off run 23, ``signoff run signoff/rsu_lp.toml --record`` on the derivative with patches 01 to 15 and the skew bound at 25 ps: SIGNOFF PASS, 48.812 mW
+     - a78bb6f
+     - final
+     - +25.9
+     - 0
+     - +7.3
+     - none
+     - 0
+     - 60,363
+     - 8,906.1
+     - ``lp.rst``, ``excerpts/lp_budget_run23.txt``
+   * - power estimates at placement (``make power-estimate``): 48.76 mW for patches 01 and 02, 45.98 mW for 01 to 15, without a clock tree
+     - d04f1fa
+     - placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``excerpts/lp_estimate_place.txt``
 
 From sign-off run 1 on, WNS and hold come from the sign-off command with
 extracted parasitics and propagated clocks, and DRC is the sign-off deck's
 count beyond a stock block's. ``signoff.csv`` holds the main figures of ``rsu`` from run 4, written by
 ``signoff run signoff/rsu.toml --record``, with those of the timing checks
 renewed by run 9 for the capture mode, the figures of ``rsu_eco1`` from
-run 8, those of ``rsu_spare`` from run 12, those of ``rsu_eco2`` from run 15 and those of ``rsu_g12`` from run 20. The record check of runs 5 to 7 compared their figures with run 4's.
+run 8, those of ``rsu_spare`` from run 12, those of ``rsu_eco2`` from run 15, those of ``rsu_g12`` from run 20 and those of ``rsu_lp`` from run 23. The record check of runs 5 to 7 compared their figures with run 4's.
