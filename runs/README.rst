@@ -538,6 +538,28 @@ taps; the macros add 7,174 um2.
      - \-
      - \-
      - ``excerpts/lp_estimate_place.txt``
+   * - sign-off run 23 and ``signoff run signoff/rsu_lp.toml --only drc --seed N -j 4`` for seeds 2 to 13 and 18 on the derivative's final GDS: every draw passed; 208 of its 252 windows with standard cells judged
+     - a78bb6f
+     - final GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``lp.rst``, ``excerpts/lp_drc_windows.txt``
+   * - sign-off run 24, release 2.1: ``rsu``, ``rsu_eco1``, ``rsu_spare``, ``rsu_g12`` and ``rsu_lp`` SIGNOFF PASS with the release bars, ``rsu_eco2`` FAIL on its rtl tool item; every own check passed on all six layouts
+     - d04f1fa
+     - all six layouts, 129 min
+     - +25.9 (``rsu_lp``)
+     - 0
+     - +7.3 (``rsu_lp``)
+     - none
+     - 0
+     - 60,363 (``rsu_lp``)
+     - 8,906.1 (``rsu_lp``)
+     - ``excerpts/signoff_run24.txt``
 
 From sign-off run 1 on, WNS and hold come from the sign-off command with
 extracted parasitics and propagated clocks, and DRC is the sign-off deck's

@@ -442,8 +442,53 @@ free room left 83 alignment registers uncovered and was dropped. Two
 islands spread their cells along the rows over 50 to 67 um, and the spare
 check, which measures reach from an island's centre, passes them.
 
+DRC windows
+-----------
+
+The sign-off's drc check runs the deck on a draw of 66 of the die's 330
+windows. On the derivative's final GDS it ran in sign-off runs 23 and 24 on
+the default draw, and alone (``signoff run signoff/rsu_lp.toml --only drc
+--seed N -j 4 --out DIR``) on the draws of seeds 2 to 13 and 18, on the
+build of the content of commit a78bb6f, whose final DEF equals that of the
+release run. Every draw passed, with no marker beyond a stock block's and
+19,670 to 22,585 markers in the 12 to 14 rules that stock blocks break
+too. Nothing is waived.
+
+The drc check's output names no window: its note gives the count alone
+("the deck ran on 66 of the die's 330 windows"), and the clips
+``window0.gds`` to ``window65.gds`` carry no place. ``scripts/drc_windows.py``
+places each clip in the window of the 22 x 15 grid that its cell layers
+cover most, and with the final DEF counts the standard cells, fill and taps
+among them, whose origin lies in each window
+(``runs/excerpts/lp_drc_windows.txt``). 252 windows hold standard cells,
+and the 78 others lie over the nine SRAMs, whose GDS is empty, and the die
+margin beside them. The 14 draws judged 208 windows, all of them with
+cells, so the draws appear to take only windows with cells; that is
+inferred from the clips, not stated by the check.
+
+44 windows with cells are left unjudged. Most lie along the die's edges,
+in rows 0 to 2 and 14 and in columns 20 and 21, where a clip also holds
+the cells of its inner neighbour and may be placed there, so some of them
+may have been judged without the script showing it. The others, among
+them c7r8, c9r13 and c17r10 to c17r12, were in no draw yet. More draws
+were stopped for the release run, so the requirement that every window
+with standard cells be judged is not met.
+
 Sign-off runs
 -------------
+
+Sign-off run 24, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit d04f1fa beside the locked limits with an empty build
+folder, rebuilt all six layouts and gave SIGNOFF PASS with the release bars
+for the derivative (31 checks, the record among them) as for ``rsu``,
+``rsu_eco1``, ``rsu_spare`` and ``rsu_g12``, and SIGNOFF FAIL for
+``rsu_eco2`` on its rtl tool item alone. Its final DEF of the derivative
+equals that of run 23, and its figures are run 23's. Every own check of the
+derivative passed: scan shift (16 chains, 9,470 flops), SLVT share (0% of
+60,363 cells), slice rule (100%), port-to-port paths, the X check, the
+abstract and timing-model checks, the arc comparison, the floorplan check,
+the spare check, the own timing and the edge runs, each with its self-test
+(``runs/excerpts/signoff_run24.txt``).
 
 Sign-off run 23, ``signoff run signoff/rsu_lp.toml --record`` on the layout
 of commit a78bb6f, built from its content before the commit, gave SIGNOFF

@@ -7,7 +7,9 @@ pan per knot, and resamples each 128-sample stripe with Catmull-Rom filters
 from a ring of source rows. The block `rsu` is one flat ASAP7 macro at
 1.0 GHz with nine SRAMs, and also carries the image pipeline's 272-bit write
 path through two register stages. Its speed grade `rsu_g12` is the same
-block laid out afresh for 1.2 GHz on the same footprint.
+block laid out afresh for 1.2 GHz on the same footprint, and its low-power
+derivative `rsu_lp` is the block with clock gates on its SRAMs and on 48
+register groups, laid out afresh at 1.0 GHz on that footprint.
 
 <img src="doc/images/rsu_plan.png" width="640" alt="final layout of rsu by floorplan class">
 
@@ -28,15 +30,19 @@ shows the routed block.
 | 1.2 | 56e5a0d | revision 2 with 73 islands of spare cells, the tape-out database; added to the final database of 1.1, which stays buildable beside it with 1.0 | sign-off run 14, SIGNOFF PASS with the release bars for `rsu`, `rsu_eco1` and `rsu_spare` |
 | 1.3 | 48b3b2d, not signed off | revision 3 (a clear of `tile_framing` and `mv_reserved` meets their events as it meets clamps, `ID` 0x52535503), made on the database of 1.2 in 18 spare cells and seven masks (V1 to V4, M2 to M4) | sign-off run 17, `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS for `rsu`, `rsu_eco1` and `rsu_spare`, SIGNOFF FAIL for `rsu_eco2` on the rtl check alone, a tool item |
 | 2.0 | 2afc9c0 | the speed grade `rsu_g12`: revision 3 laid out afresh from its RTL at 1.2 GHz (`clk` 833 ps, `cfg_clk` 1,666 ps) on the die, pins and supply straps of 1.3, with SLVT on 13.62% of its cells and the spare islands of 1.2 | sign-off run 21, `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS for `rsu`, `rsu_eco1`, `rsu_spare` and `rsu_g12`, SIGNOFF FAIL for `rsu_eco2` on its rtl tool item alone; every own check passed but the timing-model check of the grade |
+| 2.1 | d04f1fa | the low-power derivative `rsu_lp`: revision 3 with clock gates on its nine SRAMs and 48 register groups (15 patches in `lp/rtl`), laid out afresh at 1.0 GHz on the die, pins and M9 straps of 1.3, at 48.81 mW against 69.98 mW; the grade's timing models leave `scan_mode` out by its arcs, which closes its timing-model row | sign-off run 24, `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS for `rsu`, `rsu_eco1`, `rsu_spare`, `rsu_g12` and `rsu_lp`, SIGNOFF FAIL for `rsu_eco2` on its rtl tool item alone; every own check passed on all six layouts |
 
 No tag is kept: each release is named by its commit. A checkout of the
-release 2.0 commit builds all five: `make` builds the layout of release
+release 2.1 commit builds all six: `make` builds the layout of release
 1.0 in `build/rsu/`, unchanged from commit 6ba1d52, `make eco1-final`
 applies the ECO to it in `build/eco1/`, `make spare-final` adds the spare
 islands to that in `build/spare/`, and `make eco2-final` makes revision 3
 in spares and metal on that in `build/eco2/` (see below). `make g12-final`
 lays out the speed grade from the revision-3 RTL in `build/g12/`, with the
-footprint of release 1.0 to 1.3 (`g12/g12.mk`, `runs/g12.rst`).
+footprint of release 1.0 to 1.3 (`g12/g12.mk`, `runs/g12.rst`), and
+`make lp-final` lays out the low-power derivative from the revision-3 RTL
+and the patches of `lp/rtl` in `build/lp/` on the same footprint
+(`lp/lp.mk`, `runs/lp.rst`).
 
 <img src="doc/images/rsu_g12_paths.png" width="640" alt="worst setup paths of the speed grade over its layout">
 
@@ -47,6 +53,14 @@ ps, 3 binning +16.8 ps, 4 tile stream inputs +19.1 ps, 5 row interpolator
 +19.3 ps, 6 vector stream inputs +19.7 ps, 7 solver recurrence +19.8 ps, 8
 pixel stream inputs +39.8 ps. `doc/images/rsu_g12_routed.png` shows the
 routed grade.
+
+<img src="doc/images/rsu_lp_gates.png" width="640" alt="clock gates of the low-power derivative and the registers that each gates">
+
+The low-power derivative (`make picture-lp`): each of its 48 register-group
+gates as a numbered diamond with the registers that it clocks in its
+colour, 7,258 registers in all, the 2,216 ungated registers in grey, and
+the nine SRAM gates as white squares with a line to their SRAM's clock pin
+(`doc/images/rsu_lp_gates.txt`).
 
 <img src="doc/images/rsu_spare.png" width="640" alt="spare islands over the layout of release 1.2">
 
@@ -62,20 +76,30 @@ change in green.
 
 ## Targets and results
 
-Releases 1.0 to 1.2 and the speed grade of release 2.0 are **signed
-off**; release 1.3 is **not**. Sign-off run 21, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit 2afc9c0 beside the
-locked limits with an empty build folder, rebuilt the layout of release 1.0
-from the RTL, the ECO on it, the spare islands on that, ECO 2 on those and
-the speed grade from the revision-3 RTL, and gave SIGNOFF PASS with the
-release bars for `rsu` (30 checks passed), `rsu_eco1` (31), `rsu_spare`
-(31) and `rsu_g12` (31). `rsu_eco2` passed 30 checks and failed the rtl
-check alone, the tool item of `signoff/pending`, which sign-off 1.6d, the
-version of the day, still fails in the same way (see Status). The
-project's own checks passed on all five layouts but one: the timing-model
-check of the speed grade fails one row of 49 (see Status). The checkout was
-left unmodified (`runs/excerpts/signoff_run21.txt`). Later commits change
-the README, `runs/`, `doc/` and CI alone.
+Releases 1.0 to 1.2, the speed grade of release 2.0 and the low-power
+derivative of release 2.1 are **signed off**; release 1.3 is **not**.
+Sign-off run 24, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit d04f1fa beside the locked limits with an empty build
+folder, rebuilt the layout of release 1.0 from the RTL, the ECO on it, the
+spare islands on that, ECO 2 on those, the speed grade from the revision-3
+RTL and the derivative from the revision-3 RTL with its patches, and gave
+SIGNOFF PASS with the release bars for `rsu` (30 checks passed),
+`rsu_eco1` (31), `rsu_spare` (31), `rsu_g12` (31) and `rsu_lp` (31).
+`rsu_eco2` passed 30 checks and failed the rtl check alone, the tool item
+of `signoff/pending` (see Status). The project's own checks passed on all
+six layouts, the grade's timing-model check among them. The checkout was
+left unmodified, and the run took 129 minutes
+(`runs/excerpts/signoff_run24.txt`). Later commits change the README,
+`runs/`, `doc/`, the reasons of `signoff/pending` and the DRC window script alone. Sign-off run 23, the whole
+run of `signoff run signoff/rsu_lp.toml --record` on the layout of commit
+a78bb6f, whose final DEF equals the release run's, gave SIGNOFF PASS and
+wrote the figures of `rsu_lp` to `runs/signoff.csv`.
+
+Sign-off run 21, the same command on commit 2afc9c0 (release 2.0), gave
+the verdicts of run 24 for the first five levels, with every own check
+passing but the grade's timing-model check, which failed one row of 49
+until its models left `scan_mode` out by its arcs (`runs/g12.rst`, section
+Timing models).
 
 Sign-off run 17, the same command on commit 48b3b2d (release 1.3), gave
 the verdicts of run 21 for the first four levels with every own check
@@ -95,34 +119,37 @@ figures of `rsu_eco2` to `runs/signoff.csv`; it read SIGNOFF OPEN on the
 same rtl item.
 
 The figures below are those of run 17 (commit 48b3b2d) for releases 1.0
-to 1.3, and of runs 20 and 21 for release 2.0; runs 14, 15 and 21 gave the
-same for the earlier releases. Paths and power through the
+to 1.3, of runs 20 and 21 for release 2.0, and of runs 23 and 24 for
+release 2.1; runs 14, 15, 21 and 24 gave the same for the earlier
+releases. Paths and power through the
 SRAMs rest on their typical-only views and are estimates.
 
-| target | specification | release 1.0 (`rsu`) | release 1.1 (`rsu_eco1`) | release 1.2 (`rsu_spare`) | release 1.3 (`rsu_eco2`) | release 2.0 (`rsu_g12`) |
-|---|---|---|---|---|---|---|
-| setup at SS 0.63 V 100 C, func, 1.0 GHz (1.2 GHz for 2.0) | 0 or better | +23.7 ps | +23.7 ps | +23.7 ps | +23.7 ps | +16.2 ps at 1.2 GHz |
-| hold at FF, func, shift and capture | 0 or better | +4.9 ps | +1.5 ps | +1.5 ps | +1.5 ps (+1.465) | +6.2 ps |
-| shift and capture at 200 MHz, setup at SS | 0 or better | +2.04 ns | +2.04 ns | +2.04 ns | +2.04 ns | +2.15 ns |
-| throughput | 1.0 sample per lane per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 at 833 ps |
-| standard cells | planned size 58,261 at `LANES` 4 (plan, section Size) | 58,261 placed, 49,083 synthesized | 58,334 placed, 73 added by the ECO | 59,283 placed, 949 spare and tie cells added | 59,283 placed, none added; 18 spares taken | 58,781 placed, 50,266 synthesized |
-| outline, die area | about 1.5 wide by 1 high; die at most 30,536 um2 | 211.788 x 144.18 um (30,536 um2) | unchanged | unchanged | unchanged | unchanged, every pin and supply strap as in 1.3 |
-| SLVT share | at most 28% | 0% | 0% | 0% | 0% | 13.62% |
-| slice placement, routed | 95% within 1 um | 100% (1,544 of 1,544) | 100% | 100% | 100% | 100% |
-| static IR drop per rail at SS | within 3% | 2.46% (15.5 mV, VSS), supplies over the M9 pins | 2.46% | 2.46% | 2.46% | 2.61% (16.5 mV, VDD) at 84.6 mW |
-| power at the workload, estimate | | 69.98 mW, 53.8 mW of it the SRAMs' | 69.99 mW | 69.99 mW | 70.00 mW | 84.59 mW |
-| DRC, LVS | no error beyond a stock block's | 0 | 0 | 0, on the default draw and seven more | 0, on the default draw and seven more | 0, on the default draw and 26 more |
-| equivalence with the RTL | proved | 9,584 of 9,584 registers | 9,594 of 9,594 registers of the patched RTL | as 1.1 | 9,474 of 9,474 registers against the synthesis of revision 3; against the RTL by the project's check (the sign-off's rtl check is open) | 9,474 of 9,474 registers; the rtl check passes |
-| scan | 16 chains, never mixing clocks | 16 chains, every bit shifted | 16 chains, 10 flops added, every bit shifted | as 1.1, no spare on a chain | 16 chains, 4 spare flops added to chains 2 and 3, every bit shifted | 16 chains, every bit shifted |
-| register slices at every stream and AXI4-Lite channel | no input-to-output path | none in func | none in func | none in func | none in func | none in func |
-| change: cells added, removed, moved; nets rerouted | from the change | | 73, 0, 0; 171 (at most 173) | 949, 0, 0; 199 (at most 219) | 0, 0, 0; 39 (at most 39) | laid out afresh |
-| spare islands | every register within 20 um of one (plan, section Spare cells) | | | 73 islands, worst 19.17 um | 73 islands, 18 spares taken; 15 registers beyond 20 um of a free flop, NAND2, inverter or OAI21 | 72 islands, worst 19.79 um |
-| masks changed | metal and vias alone (ECO 2) | | | | 7: V1, M2, V2, M3, V3, M4, V4 | all |
+| target | specification | release 1.0 (`rsu`) | release 1.1 (`rsu_eco1`) | release 1.2 (`rsu_spare`) | release 1.3 (`rsu_eco2`) | release 2.0 (`rsu_g12`) | release 2.1 (`rsu_lp`) |
+|---|---|---|---|---|---|---|---|
+| setup at SS 0.63 V 100 C, func, 1.0 GHz (1.2 GHz for 2.0) | 0 or better | +23.7 ps | +23.7 ps | +23.7 ps | +23.7 ps | +16.2 ps at 1.2 GHz | +25.9 ps |
+| hold at FF, func, shift and capture | 0 or better | +4.9 ps | +1.5 ps | +1.5 ps | +1.5 ps (+1.465) | +6.2 ps | +7.3 ps |
+| shift and capture at 200 MHz, setup at SS | 0 or better | +2.04 ns | +2.04 ns | +2.04 ns | +2.04 ns | +2.15 ns | +1.99 ns |
+| throughput | 1.0 sample per lane per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 at 833 ps | 1.000 |
+| standard cells | planned size 58,261 at `LANES` 4 (plan, section Size) | 58,261 placed, 49,083 synthesized | 58,334 placed, 73 added by the ECO | 59,283 placed, 949 spare and tie cells added | 59,283 placed, none added; 18 spares taken | 58,781 placed, 50,266 synthesized | 60,363 placed, 49,792 synthesized, 57 clock gates |
+| outline, die area | about 1.5 wide by 1 high; die at most 30,536 um2 | 211.788 x 144.18 um (30,536 um2) | unchanged | unchanged | unchanged | unchanged, every pin and supply strap as in 1.3 | unchanged, every pin and M9 strap as in 1.3 |
+| SLVT share | at most 28% | 0% | 0% | 0% | 0% | 13.62% | 0% |
+| slice placement, routed | 95% within 1 um | 100% (1,544 of 1,544) | 100% | 100% | 100% | 100% | 100% |
+| static IR drop per rail at SS | within 3% | 2.46% (15.5 mV, VSS), supplies over the M9 pins | 2.46% | 2.46% | 2.46% | 2.61% (16.5 mV, VDD) at 84.6 mW | 2.49% (15.7 mV, VSS) at 48.8 mW |
+| power at the workload, estimate | at most 52.0 mW for 2.1 | 69.98 mW, 53.8 mW of it the SRAMs' | 69.99 mW | 69.99 mW | 70.00 mW | 84.59 mW | 48.81 mW, 18.0 mW of the saving by the SRAM views' clock-pin charge |
+| DRC, LVS | no error beyond a stock block's | 0 | 0 | 0, on the default draw and seven more | 0, on the default draw and seven more | 0, on the default draw and 26 more | 0, on the default draw and 13 more |
+| equivalence with the RTL | proved | 9,584 of 9,584 registers | 9,594 of 9,594 registers of the patched RTL | as 1.1 | 9,474 of 9,474 registers against the synthesis of revision 3; against the RTL by the project's check (the sign-off's rtl check is open) | 9,474 of 9,474 registers; the rtl check passes | 9,474 of 9,474 registers; the rtl check passes; against revision 3 by the bench (see Status) |
+| scan | 16 chains, never mixing clocks | 16 chains, every bit shifted | 16 chains, 10 flops added, every bit shifted | as 1.1, no spare on a chain | 16 chains, 4 spare flops added to chains 2 and 3, every bit shifted | 16 chains, every bit shifted | 16 chains, every bit shifted, every gate open in shift and capture |
+| register slices at every stream and AXI4-Lite channel | no input-to-output path | none in func | none in func | none in func | none in func | none in func | none in func |
+| change: cells added, removed, moved; nets rerouted | from the change | | 73, 0, 0; 171 (at most 173) | 949, 0, 0; 199 (at most 219) | 0, 0, 0; 39 (at most 39) | laid out afresh | laid out afresh |
+| spare islands | every register within 20 um of one (plan, section Spare cells) | | | 73 islands, worst 19.17 um | 73 islands, 18 spares taken; 15 registers beyond 20 um of a free flop, NAND2, inverter or OAI21 | 72 islands, worst 19.79 um | 87 islands, worst 19.20 um |
+| masks changed | metal and vias alone (ECO 2) | | | | 7: V1, M2, V2, M3, V3, M4, V4 | all | all |
 
 Run records and the table of runs are in `runs/`: `runs/closure.rst` for
 release 1.0, `runs/eco1.rst` for the ECO, `runs/spares.rst` for the spare
 islands, `runs/eco2.rst` for ECO 2, `runs/g12.rst` for the speed grade,
-the sign-off logs of runs 14, 17 and 21 in `runs/excerpts/`, and the worst
+`runs/lp.rst` for the low-power derivative, the sign-off logs of runs 14,
+17, 21 and 24 in `runs/excerpts/`, the derivative's power tables
+(`runs/excerpts/lp_budget*.txt`), and the worst
 paths of each class in `runs/excerpts/paths_classes.txt` (release 1.0) and
 `runs/excerpts/g12_paths_classes.txt` (the speed grade).
 
@@ -131,18 +158,34 @@ paths of each class in `runs/excerpts/paths_classes.txt` (release 1.0) and
 `views/` holds the LEF, the Liberty models at SS and FF and the SDCs of
 the three modes of release 1.0, `views/rsu_eco1/` those of release 1.1 and
 `views/rsu_spare/` those of release 1.2, the tape-out database of revision
-2, `views/rsu_eco2/` those of release 1.3 and `views/rsu_g12/` those of
-the speed grade; the sign-off holds each equal to the one that `make
-views`, `make views-eco1`, `make views-spare`, `make views-eco2` or `make
-g12-views` rebuilds. GDS, netlist, SPEF and the slice report are built
-into `build/rsu/views/`, `build/eco1/views/`, `build/spare/views/`,
-`build/eco2/views/` and `build/g12/views/`. The integration notes (`doc/integration.rst`) give
+2, `views/rsu_eco2/` those of release 1.3, `views/rsu_g12/` those of
+the speed grade and `views/rsu_lp/` those of the low-power derivative; the
+sign-off holds each equal to the one that `make views`, `make views-eco1`,
+`make views-spare`, `make views-eco2`, `make g12-views` or `make lp-views`
+rebuilds. GDS, netlist, SPEF and the slice report are built into
+`build/rsu/views/`, `build/eco1/views/`, `build/spare/views/`,
+`build/eco2/views/`, `build/g12/views/` and `build/lp/views/`. The integration notes (`doc/integration.rst`) give
 the views, the pins and what changes for an integrator from one release to
-the next, for the mask order from 1.2 to 1.3 and for the speed grade
-(section Speed grade 1.2 GHz), with the pin tables in `doc/pins.rst`. The interface manuals of revisions 2 and 3 are the patches
+the next, for the mask order from 1.2 to 1.3, for the speed grade
+(section Speed grade 1.2 GHz) and for the derivative (section Low-power
+derivative), with the pin tables in `doc/pins.rst`. The interface manuals of revisions 2 and 3 are the patches
 `eco/eco1/interface.patch` and `eco/eco2/interface.patch`, which `make
 eco1-source` and `make eco2-source` apply under `build/eco1/src/doc/` and
 `build/eco2/src/doc/`.
+
+Found in the review of release 2.0 and dealt with in release 2.1: the
+grade's timing-model row was tried a fourth time by disabling the arcs of
+the scan-mode reset bypass in place of the case on `scan_mode`; the probe's
+new row reads 0.00 ps, every row of the check then passed, and `make
+g12-model-bypass-check` shows that the models keep the arcs of the case's
+with none of `scan_mode`, so the grade's views were written that way and
+the row left `signoff/pending` (`runs/g12.rst`, section Timing models).
+The drc check's own output names no window, only their count, so that the
+draws take only windows with cells stays an inference from the clips
+(`runs/g12.rst` and `runs/lp.rst`, sections DRC windows). The integration
+notes (section Low-power derivative), `runs/lp.rst` and Status say that
+18.0 mW of the derivative's 21.2 mW saving, 85%, is clock-pin energy that
+the kit's SRAM views charge on every edge.
 
 Found in the review of release 1.3 and dealt with in release 2.0: the
 revision-3 bench found latencies by aligning reads to its table, and ran no
@@ -228,30 +271,50 @@ islands of release 1.2 with their plan, stage, check, views and sign-off,
 ECO 2 (revision 3) in spares and metal with its patches, bench, plan,
 stage, own checks, views and all sign-off checks but one (below), and the
 speed grade at 1.2 GHz (release 2.0) with its plan, trial, flow, spare
-islands, views, integration notes, sign-off and run record, and the edge
-runs of revision 3 with their wrong RTLs.
+islands, views, integration notes, sign-off and run record, the edge
+runs of revision 3 with their wrong RTLs, the grade's timing-model row,
+and the low-power derivative (release 2.1) with its plan, power budget,
+RTL patches, gating runs with their wrong RTLs, mutants and proofs, trial,
+flow, spare islands, views, picture, integration notes, sign-off and run
+record.
 
 Open, and listed where they stand:
 
-- The timing-model check of the speed grade (`make liberty-check` in
-  `make own-signoff-g12`) fails one row of 49: its SS model gives
-  `s_axil_wvalid` a hold of 151.20 ps where flat timing reads 145.53 ps,
-  5.67 ps apart against the check's 5 ps. The model is the pessimistic
-  side. `make g12-model-probe` (`runs/excerpts/g12_model_probe.txt`) shows
-  that the difference appears only while `scan_mode` is held at 0 by case
-  analysis, and follows the AO32 cells of the write slice's enable term
-  and none of the other cells of the path; no Vt or drive of those cells
-  brings it within 5 ps, and the open timing analyser's model writer can't
-  stand in (scalar arcs without OCV, 16.31 ps on the unsafe side). After
-  these three attempts the row stands in `signoff/pending` as a project's
-  own item (`own-signoff-g12:liberty-check:s_axil_wvalid`), with the best
-  figure, 5.67 ps, and what limits it (`runs/g12.rst`, section Open). The
-  release bar that every own check passes is therefore unmet on this one row.
 - DRC windows outside the draws are unjudged. For the speed grade, 27
   draws judged 223 of 330 windows; the 78 windows without standard
   cells, over the SRAMs, were in no draw, and 29 edge windows with
   few cells were not placed in any draw by the window script
-  (`runs/g12.rst`, section DRC windows).
+  (`runs/g12.rst`, section DRC windows). For the derivative, 14 draws
+  judged 208 of its 252 windows with standard cells, so the specification's
+  draws until every such window is judged are not complete: 44 are left,
+  most at the die's edges, where the script may place a clip in the inner
+  neighbour (`runs/lp.rst`, section DRC windows).
+- The derivative's saving rests mostly on the kit's SRAM views: 18.0 of
+  its 21.2 mW is clock-pin energy that the views charge on every edge
+  whatever `ce_in` does, which a real memory would mostly save inside
+  itself; its register gates save 3.0 mW (`runs/lp.rst`, section What
+  rests on the SRAM views, and the integration notes, section Low-power
+  derivative).
+- The equivalence checker can't prove the derivative's patched RTL against
+  revision 3 at the ports: the gated SRAM clock pins differ on idle cycles,
+  and with the SRAM gates on both sides the whole block stays undecided.
+  The locked bench with equal port traces, the edge runs and the gating
+  runs stand in; the patched RTL is proved against the derivative's
+  netlists (`tools/README.rst`).
+- Of the mutants of the derivative's new gates, five survive unproven
+  (`tests/gating/survivors.txt`), among them one that only a core reset of
+  one cycle, shorter than the interface manual allows, would show. The
+  sign-off draw of run 23 also left a bit of the row interpolator's
+  `last_row` and an arm of the register file's `job_tail`, which no test
+  answers yet.
+- Two of the derivative's SRAM gates, those of tile SRAMs 1 and 7, stand
+  24.2 and 20.2 um from their SRAM's clock pin, where the plan places each
+  beside it, because those pins face a gap without rows; their leads are
+  those of the others. Its `clk` register spread is 29.5 ps against the
+  plan's own limit of 30 ps, and it has 87 spare islands where release 1.2
+  has 73, as its own cover gives them.
+- In shift and capture every clock gate of the derivative is held open
+  through its test enable, so no pattern tests the gates' enable logic.
 - The IR drop counts the block alone, without the SoC's bump map.
 - Mutants that survive, with reasons in `tb/README.rst`: two in revision 1
   (29 of 30 and 19 of 20 caught in sign-off run 6), and in revision 2 the
@@ -272,7 +335,7 @@ Open, and listed where they stand:
   equivalence-eco2` proves every register of the final netlist against the
   revision-3 RTL in its stead. The check's advice, a `[[retimed]]` entry,
   would state a retiming that synthesis never made, and is not taken.
-  Sign-off runs 17 and 21, and run 22, which ran the rtl check alone again
+  Sign-off runs 17, 21 and 24, and run 22, which ran the rtl check alone again
   with sign-off 1.6d on the same final DEF (`runs/excerpts/signoff_run22.txt`),
   gave the same result. `rsu_eco2` therefore reads
   SIGNOFF FAIL with the release bars (SIGNOFF OPEN without them), and
@@ -311,11 +374,15 @@ lock,design,bench`. For the speed grade it writes its sources (`make
 g12-source`), runs `signoff run signoff/rsu_g12.toml --only
 lock,design,bench` with the bench at 833 ps, the edge runs of revision 3
 and their wrong RTLs (`make edges-bench edges-selftest`), and the grade's
-flow through placement with its SLVT count. Last it checks that `make -n
-signoff` runs nothing (`make signoff-dry-check`). On a clean checkout of
-commit 5704ff5 with an empty HOME the test command passed all 21 steps in
-466 s of wall time (about 8 minutes), on the machine of sign-off run 21,
-within the 20 minutes set for it.
+flow through placement with its SLVT count. For the low-power derivative
+it writes its sources (`make lp-source`), runs `signoff run
+signoff/rsu_lp.toml --only lock,design,bench`, the edge runs on its RTL
+(`make lp-edges`) and the gating runs with their wrong RTLs (`make
+lp-gating lp-gating-selftest`). Last it checks that `make -n signoff`
+runs nothing (`make signoff-dry-check`). On a clean checkout of commit
+86935ae with an empty HOME the test command passed all 25 steps in 743 s
+of wall time (about 12 minutes), on the machine of sign-off run 24 while
+that run went on beside it, within the 20 minutes set for it.
 
 `make` builds the GDS of release 1.0 from the RTL; `make views` writes its
 hand-off views (GDS, LEF, Liberty at SS and FF, SPEF, netlist, SDC of each
@@ -341,17 +408,25 @@ speed grade in `build/g12/` by the base flow's rules in a make of its own
 `make g12-views` writes its views, `make g12-timing` times it on the
 sign-off's extraction, `make picture-g12` draws it with its worst paths, and
 `make edges-bench` and `make edges-selftest` run the edge runs of revision
-3 and their wrong RTLs. `make signoff` rebuilds what
+3 and their wrong RTLs. `make lp-final` lays out the low-power derivative
+in `build/lp/` from revision 3 and the patches of `lp/rtl` in the same way
+(`lp/lp.mk`), `make lp-views` writes its views, `make lp-timing` times it
+on the sign-off's extraction with the clock gates' checks, `make
+picture-lp` draws its gates, `make lp-gating`, `lp-gating-selftest`,
+`lp-gating-mutants` and `lp-gating-proofs` run the gating runs, their wrong
+RTLs, their mutants and the proofs of the equivalent ones, and `make
+power-estimate` and `make power-budget` give power by kind and unit of a
+layout and of a sign-off's power output. `make signoff` rebuilds what
 changed and runs, for each level, the sign-off command and then the
 project's own checks (`own-signoff`, `own-signoff-eco1`,
-`own-signoff-spare`, `own-signoff-eco2`, `own-signoff-g12`), the abstract and timing-model
-checks among them; `SIGNOFF_FLAGS=--release`
+`own-signoff-spare`, `own-signoff-eco2`, `own-signoff-g12`,
+`own-signoff-lp`), the abstract and timing-model checks among them; `SIGNOFF_FLAGS=--release`
 adds the release bars. `make path-excerpts RUN='sign-off run N'` writes
 the worst paths of each class from the last sign-off output, and `make
 liberty-check-record` copies the timing-model table to `runs/`. `make
 g12-model-probe` writes the grade's SS model again after one change at a
-time and times one input flat beside it, a diagnosis of the timing-model
-check's open row, not a check. Every
+time and times one input flat beside it, the diagnosis that closed the
+grade's timing-model row, not a check. Every
 stage writes its database under `build/` and reruns only when the content
 of its inputs changes: `scripts/keep_dates.py` gives each tracked file
 whose content is the same as at the last make the date that it had then,
@@ -371,14 +446,15 @@ and roles are listed in `tools/README.rst`.
 | `rtl/` | SystemVerilog, one module per file; top `rsu` |
 | `tb/` | testbench, simulation models, four-state check, scan shift bench, product unit test |
 | `model/` | bit-exact reference model and its tests |
-| `tests/` | generator of the bench's cases, generated cases, faulty inputs, the edge runs' wrong RTLs and make include |
-| `constraints/` | `func.sdc`, `shift.sdc` and `capture.sdc`; `g12/func.sdc`, the functional SDC of the speed grade |
+| `tests/` | generator of the bench's cases, generated cases, faulty inputs, the edge runs' and the gating runs' wrong RTLs, bounds and make includes |
+| `constraints/` | `func.sdc`, `shift.sdc` and `capture.sdc`; `g12/func.sdc`, the functional SDC of the speed grade; `model_bypass.sdc`, what the timing models of the grade and the derivative leave out in place of the case on `scan_mode` |
 | `flow/` | one script per stage and the settings by stage |
 | `tools/` | the tool include, the synthesis script, the router's hooks, tool versions |
 | `scripts/` | CI, own checks, hand-off SDC, view checks, path classes, GDS merge, pictures, pin tables |
-| `signoff/` | sign-off configurations of the five levels, locked limits, open items |
+| `signoff/` | sign-off configurations of the six levels, locked limits, open items |
 | `eco/` | ECO 1 and ECO 2: patches of RTL, model, testbench and interface manual, the ECO scripts, their make rules; the make rules of the spare islands |
 | `g12/` | the speed grade: its make include, design file and settings by stage, each added to the base file |
+| `lp/` | the low-power derivative: its RTL patches, make include, design file, settings by stage and the stage scripts that replace base files, and the register load profile with its scripts |
 | `doc/` | plan, interface manual, integration notes, pin tables, design review |
-| `views/` | committed hand-off LEF, Liberty models and SDCs of release 1.0, generated by `make views`, of release 1.1 in `views/rsu_eco1/` (`make views-eco1`), of release 1.2 in `views/rsu_spare/` (`make views-spare`), of release 1.3 in `views/rsu_eco2/` (`make views-eco2`) and of the speed grade in `views/rsu_g12/` (`make g12-views`) |
+| `views/` | committed hand-off LEF, Liberty models and SDCs of release 1.0, generated by `make views`, of release 1.1 in `views/rsu_eco1/` (`make views-eco1`), of release 1.2 in `views/rsu_spare/` (`make views-spare`), of release 1.3 in `views/rsu_eco2/` (`make views-eco2`) of the speed grade in `views/rsu_g12/` (`make g12-views`) and of the low-power derivative in `views/rsu_lp/` (`make lp-views`) |
 | `runs/` | table of runs, run records, report excerpts |
