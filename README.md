@@ -379,10 +379,11 @@ it writes its sources (`make lp-source`), runs `signoff run
 signoff/rsu_lp.toml --only lock,design,bench`, the edge runs on its RTL
 (`make lp-edges`) and the gating runs with their wrong RTLs (`make
 lp-gating lp-gating-selftest`). Last it checks that `make -n signoff`
-runs nothing (`make signoff-dry-check`). On a clean checkout of commit
-86935ae with an empty HOME the test command passed all 25 steps in 743 s
-of wall time (about 12 minutes), on the machine of sign-off run 24 while
-that run went on beside it, within the 20 minutes set for it.
+runs nothing (`make signoff-dry-check`). On clean checkouts of commits
+86935ae and 7479ea8 with an empty HOME the test command passed all 25
+steps in 743 s and 740 s of wall time (about 12 minutes), on the machine
+of sign-off run 24, the first while that run went on beside it, within the
+20 minutes set for it.
 
 `make` builds the GDS of release 1.0 from the RTL; `make views` writes its
 hand-off views (GDS, LEF, Liberty at SS and FF, SPEF, netlist, SDC of each
