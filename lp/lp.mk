@@ -148,3 +148,22 @@ lp-edges: $(LP)/src.stamp $(EDGES_BENCH) tests/edges/verdicts.py
 	$(call edges_runs,$(LP_RTL),$(LP)/edges/lp)
 	$(PYTHON) tests/edges/verdicts.py expect lp $(LP)/edges/lp/verdicts.txt $(EDGES_COUNT)
 endif
+
+ifeq ($(GRADE),)
+.PHONY: lp-edges-netlist
+
+# the edge runs on the final netlist with the kit's cell models, no delays;
+# each run passes on exit 0 with BENCH PASS as its last line
+LP_EDGES_NETLIST := $(LP)/edges_netlist
+lp-edges-netlist: $(LP)/final.v $(LP)/src.stamp scripts/power_budget.py
+	rm -rf $(LP_EDGES_NETLIST) && mkdir -p $(LP_EDGES_NETLIST)
+	$(PYTHON) scripts/power_budget.py models --netlist $(LP)/final.v --cells $(PLATFORM)/verilog/stdcell \
+		--models $(wildcard $(LP_SRC)/tb/models/*.sv) --bench $(LP_SRC)/tb/rsu_edges_tb.sv --out $(LP_EDGES_NETLIST)
+	status=0; for run in $(EDGES_RUNS); do \
+		{ cat $(LP_EDGES_NETLIST)/files.f; echo +test=$$run; } > $(LP_EDGES_NETLIST)/$$run.f; \
+		timeout $(EDGES_TIMEOUT_S) $(call gate_sim,$(LP_EDGES_NETLIST)/$$run.f,$(EDGES_TOP),$(LP_EDGES_NETLIST)/$$run.log); \
+		result=$$?; last=$$(tail -1 $(LP_EDGES_NETLIST)/$$run.log); \
+		if [ $$result -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "lp-edges-netlist: $$run PASS"; \
+		else echo "lp-edges-netlist: $$run FAIL (exit $$result, $$last)"; status=1; fi; \
+	done; exit $$status
+endif

@@ -412,7 +412,11 @@ Function
 
 - The locked bench, the X check and the edge runs pass on the patched RTL
   (``make lp-edges``), and the bench on the final netlist in the sign-off's
-  gatesim check.
+  gatesim check. ``make lp-edges-netlist``, written after the release run,
+  runs the two edge runs on the final netlist with the kit's cell models
+  and no delays: both pass at commit 3af9323's layout, with the cases,
+  cycles and latencies of the RTL runs (42 cases in 15,319 cycles and 33 in
+  13,005), and a run of an unknown test fails it.
 - The gating runs (``make lp-gating``, ``tb/README.rst`` section Clock
   gates of the low-power derivative) hold every SRAM ``ce_in`` and every
   register change of revision 3 to an open gate over the 12 bench runs,

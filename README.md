@@ -90,7 +90,9 @@ of `signoff/pending` (see Status). The project's own checks passed on all
 six layouts, the grade's timing-model check among them. The checkout was
 left unmodified, and the run took 129 minutes
 (`runs/excerpts/signoff_run24.txt`). Later commits change the README,
-`runs/`, `doc/`, the reasons of `signoff/pending` and the DRC window script alone. Sign-off run 23, the whole
+`runs/`, `doc/`, the reasons of `signoff/pending` and the DRC window script, and
+add `make lp-edges-netlist`, the edge runs on the derivative's final netlist,
+which no sign-off target runs. Sign-off run 23, the whole
 run of `signoff run signoff/rsu_lp.toml --record` on the layout of commit
 a78bb6f, whose final DEF equals the release run's, gave SIGNOFF PASS and
 wrote the figures of `rsu_lp` to `runs/signoff.csv`.
