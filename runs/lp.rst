@@ -414,7 +414,7 @@ Function
   (``make lp-edges``), and the bench on the final netlist in the sign-off's
   gatesim check. ``make lp-edges-netlist``, written after the release run,
   runs the two edge runs on the final netlist with the kit's cell models
-  and no delays: both pass at commit 3af9323's layout, with the cases,
+  and no delays: both pass on the layout of a78bb6f, with the cases,
   cycles and latencies of the RTL runs (42 cases in 15,319 cycles and 33 in
   13,005), and a run of an unknown test fails it.
 - The gating runs (``make lp-gating``, ``tb/README.rst`` section Clock
