@@ -538,7 +538,7 @@ taps; the macros add 7,174 um2.
      - \-
      - \-
      - ``excerpts/lp_estimate_place.txt``
-   * - sign-off run 23 and ``signoff run signoff/rsu_lp.toml --only drc --seed N -j 4`` for seeds 2 to 13 and 18 on the derivative's final GDS: every draw passed; 208 of its 252 windows with standard cells judged
+   * - sign-off run 23 and ``signoff run signoff/rsu_lp.toml --only drc --seed N -j 4`` for seeds 2 to 20 on the derivative's final GDS: every draw passed; 213 of its 252 windows with standard cells judged
      - a78bb6f
      - final GDS
      - \-

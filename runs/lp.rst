@@ -452,7 +452,7 @@ DRC windows
 The sign-off's drc check runs the deck on a draw of 66 of the die's 330
 windows. On the derivative's final GDS it ran in sign-off runs 23 and 24 on
 the default draw, and alone (``signoff run signoff/rsu_lp.toml --only drc
---seed N -j 4 --out DIR``) on the draws of seeds 2 to 13 and 18, on the
+--seed N -j 4 --out DIR``) on the draws of seeds 2 to 20, on the
 build of the content of commit a78bb6f, whose final DEF equals that of the
 release run. Every draw passed, with no marker beyond a stock block's and
 19,670 to 22,585 markers in the 12 to 14 rules that stock blocks break
@@ -466,17 +466,19 @@ cover most, and with the final DEF counts the standard cells, fill and taps
 among them, whose origin lies in each window
 (``runs/excerpts/lp_drc_windows.txt``). 252 windows hold standard cells,
 and the 78 others lie over the nine SRAMs, whose GDS is empty, and the die
-margin beside them. The 14 draws judged 208 windows, all of them with
+margin beside them. The 20 draws judged 213 windows, all of them with
 cells, so the draws appear to take only windows with cells; that is
 inferred from the clips, not stated by the check.
 
-44 windows with cells are left unjudged. Most lie along the die's edges,
-in rows 0 to 2 and 14 and in columns 20 and 21, where a clip also holds
-the cells of its inner neighbour and may be placed there, so some of them
-may have been judged without the script showing it. The others, among
-them c7r8, c9r13 and c17r10 to c17r12, were in no draw yet. More draws
-were stopped for the release run, so the requirement that every window
-with standard cells be judged is not met.
+39 windows with cells are left unjudged, and the last seven draws added
+five, so the draws were stopped. Most lie along the die's edges, in rows 0
+to 2 and 14 and in columns 20 and 21, where a clip also holds the cells of
+its inner neighbour and may be placed there, so some of them may have been
+judged without the script showing it. The others, c7r8, c9r13, c17r11 and
+c17r12, lie beside the SRAMs' edges and may be placed in their neighbours
+in the same way. The requirement that every window with standard cells be
+judged is therefore not met, and which of the 39 the draws missed is not
+known.
 
 Sign-off runs
 -------------

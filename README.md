@@ -138,7 +138,7 @@ SRAMs rest on their typical-only views and are estimates.
 | slice placement, routed | 95% within 1 um | 100% (1,544 of 1,544) | 100% | 100% | 100% | 100% | 100% |
 | static IR drop per rail at SS | within 3% | 2.46% (15.5 mV, VSS), supplies over the M9 pins | 2.46% | 2.46% | 2.46% | 2.61% (16.5 mV, VDD) at 84.6 mW | 2.49% (15.7 mV, VSS) at 48.8 mW |
 | power at the workload, estimate | at most 52.0 mW for 2.1 | 69.98 mW, 53.8 mW of it the SRAMs' | 69.99 mW | 69.99 mW | 70.00 mW | 84.59 mW | 48.81 mW, 18.0 mW of the saving by the SRAM views' clock-pin charge |
-| DRC, LVS | no error beyond a stock block's | 0 | 0 | 0, on the default draw and seven more | 0, on the default draw and seven more | 0, on the default draw and 26 more | 0, on the default draw and 13 more |
+| DRC, LVS | no error beyond a stock block's | 0 | 0 | 0, on the default draw and seven more | 0, on the default draw and seven more | 0, on the default draw and 26 more | 0, on the default draw and 19 more |
 | equivalence with the RTL | proved | 9,584 of 9,584 registers | 9,594 of 9,594 registers of the patched RTL | as 1.1 | 9,474 of 9,474 registers against the synthesis of revision 3; against the RTL by the project's check (the sign-off's rtl check is open) | 9,474 of 9,474 registers; the rtl check passes | 9,474 of 9,474 registers; the rtl check passes; against revision 3 by the bench (see Status) |
 | scan | 16 chains, never mixing clocks | 16 chains, every bit shifted | 16 chains, 10 flops added, every bit shifted | as 1.1, no spare on a chain | 16 chains, 4 spare flops added to chains 2 and 3, every bit shifted | 16 chains, every bit shifted | 16 chains, every bit shifted, every gate open in shift and capture |
 | register slices at every stream and AXI4-Lite channel | no input-to-output path | none in func | none in func | none in func | none in func | none in func | none in func |
@@ -286,11 +286,12 @@ Open, and listed where they stand:
   draws judged 223 of 330 windows; the 78 windows without standard
   cells, over the SRAMs, were in no draw, and 29 edge windows with
   few cells were not placed in any draw by the window script
-  (`runs/g12.rst`, section DRC windows). For the derivative, 14 draws
-  judged 208 of its 252 windows with standard cells, so the specification's
-  draws until every such window is judged are not complete: 44 are left,
+  (`runs/g12.rst`, section DRC windows). For the derivative, 20 draws
+  judged 213 of its 252 windows with standard cells, so the specification's
+  draws until every such window is judged are not complete: 39 are left,
   most at the die's edges, where the script may place a clip in the inner
-  neighbour (`runs/lp.rst`, section DRC windows).
+  neighbour, and the last seven draws added five (`runs/lp.rst`, section
+  DRC windows).
 - The derivative's saving rests mostly on the kit's SRAM views: 18.0 of
   its 21.2 mW is clock-pin energy that the views charge on every edge
   whatever `ce_in` does, which a real memory would mostly save inside
