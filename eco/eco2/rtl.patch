@@ -28,6 +28,19 @@ diff -ruN a/rtl/rsu_mv_bin.sv b/rtl/rsu_mv_bin.sv
        mv_reserved <= 1'b0;
      end
    end
+diff -ruN a/rtl/rsu_pix_fifo.sv b/rtl/rsu_pix_fifo.sv
+--- a/rtl/rsu_pix_fifo.sv
++++ b/rtl/rsu_pix_fifo.sv
+@@ -64,7 +64,8 @@
+     end
+   end
+ 
+-  assign out_valid = out_valid_q;
++  // valid drops on the edge at which the reset becomes active, as the readies do
++  assign out_valid = out_valid_q & ~core_reset;
+   assign out_data = out_data_q;
+ 
+ endmodule
 diff -ruN a/rtl/rsu_regs.sv b/rtl/rsu_regs.sv
 --- a/rtl/rsu_regs.sv
 +++ b/rtl/rsu_regs.sv
@@ -40,6 +53,64 @@ diff -ruN a/rtl/rsu_regs.sv b/rtl/rsu_regs.sv
    localparam logic [1:0] OKAY = 2'b00;
    localparam logic [1:0] SLVERR = 2'b10;
  
+@@ -213,10 +213,10 @@
+   logic       done_event;
+   logic [7:0] done_count;
+ 
+-  assign done_event = (job_done_toggle != job_done_seen) & run;
++  assign done_event = (job_done_toggle != job_done_seen) & ~cfg_reset;
+ 
+   always_ff @(posedge cfg_clk) begin
+-    if (~run) begin
++    if (cfg_reset) begin
+       job_done_seen <= 1'b0;
+     end else if (done_event) begin
+       job_done_seen <= job_done_toggle;
+@@ -349,19 +349,27 @@
+   assign read_index = ar_addr[11:2];
+   assign read_sensor = read_index[1:0];
+ 
++  // a job that has started or ended in the core domain but not yet crossed
++  // is shown as the core sees it, so no read counts it twice or not at all
++  logic [1:0] status_queued;
++  logic [7:0] status_done;
++
++  assign status_queued = job_count - 2'(pop);
++  assign status_done = done_count + 8'(done_event);
++
+   assign status_word = {
+     1'b0,
+     clamped,
+     mv_reserved,
+     tile_framing,
+     overflow,
+-    done_count,
++    status_done,
+     select,
+     complete,
+     pending,
+     1'b0,
+     busy,
+-    job_count
++    status_queued
+   };
+ 
+   always_comb begin
+diff -ruN a/rtl/rsu_row_interp.sv b/rtl/rsu_row_interp.sv
+--- a/rtl/rsu_row_interp.sv
++++ b/rtl/rsu_row_interp.sv
+@@ -122,8 +122,10 @@
+     end
+   end
+ 
++  // the done pair is cleared in the register reset alone, so that a job
++  // that ends as the core reset begins is still counted
+   always_ff @(posedge clk) begin
+-    if (core_reset | cfg_reset) begin
++    if (cfg_reset) begin
+       job_done_toggle <= 1'b0;
+     end else if (job_end & ~cancelled) begin
+       job_done_toggle <= ~job_done_toggle;
 diff -ruN a/rtl/rsu_tile_buffer.sv b/rtl/rsu_tile_buffer.sv
 --- a/rtl/rsu_tile_buffer.sv
 +++ b/rtl/rsu_tile_buffer.sv
