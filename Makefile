@@ -259,6 +259,9 @@ include g12/g12.mk
 # the low-power derivative at 1.0 GHz, revision 3 with power patches
 include lp/lp.mk
 
+# revision 3 laid out afresh at 1.0 GHz
+include r3/r3.mk
+
 # the runs that hold the derivative's clock gates to revision 3
 ifeq ($(GRADE),)
 include tests/gating/gating.mk
@@ -278,8 +281,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 signoff: $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES) $(ECO1)/final.def $(ECO1)/final.gds $(ECO1)/1_synth.v \
 		$(call view_files,$(ECO1_VIEWS)) $(SPARE)/final.def $(SPARE)/final.gds $(call view_files,$(SPARE_VIEWS)) \
-		$(ECO2)/final.def $(ECO2)/final.gds $(ECO2)/1_synth.v $(call view_files,$(ECO2_VIEWS)) g12-signoff-inputs \
-		lp-signoff-inputs
+		r3-signoff-inputs g12-signoff-inputs lp-signoff-inputs
 	rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || echo $(DESIGN) >> $(SIGNOFF_FAILED)
 	$(MAKE) -k own-signoff || echo own-signoff >> $(SIGNOFF_FAILED)
@@ -287,8 +289,8 @@ signoff: $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES) $(ECO1)/final.def $(ECO
 	$(MAKE) -k own-signoff-eco1 || echo own-signoff-eco1 >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/rsu_spare.toml $(SIGNOFF_FLAGS) || echo rsu_spare >> $(SIGNOFF_FAILED)
 	$(MAKE) -k own-signoff-spare || echo own-signoff-spare >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/rsu_eco2.toml $(SIGNOFF_FLAGS) || echo rsu_eco2 >> $(SIGNOFF_FAILED)
-	$(MAKE) -k own-signoff-eco2 || echo own-signoff-eco2 >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/rsu_r3.toml $(SIGNOFF_FLAGS) || echo rsu_r3 >> $(SIGNOFF_FAILED)
+	$(MAKE) -k own-signoff-r3 || echo own-signoff-r3 >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/rsu_g12.toml $(SIGNOFF_FLAGS) || echo rsu_g12 >> $(SIGNOFF_FAILED)
 	$(MAKE) -k own-signoff-g12 || echo own-signoff-g12 >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/rsu_lp.toml $(SIGNOFF_FLAGS) || echo rsu_lp >> $(SIGNOFF_FAILED)
@@ -352,9 +354,10 @@ equivalence-final: EQ_DIR = $(OUT)/equivalence_final
 equivalence-final: $(OUT)/final.v
 	$(equivalence_recipe)
 
-# signoff's early checks on the placed DEF
+# signoff's early checks on the placed DEF, with the level's configuration
+LEVEL_CONFIG ?= signoff/$(DESIGN).toml
 early: $(OUT)/3_place.def
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(OUT)/3_place.def
+	$(SIGNOFF) run $(LEVEL_CONFIG) --early $(OUT)/3_place.def
 
 # pictures of the placement and of the global-route congestion
 picture: $(OUT)/3_place.def
