@@ -39,44 +39,44 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # -max delays take the mean at SS and the -min delays the mean at FF, so they
 # serve setup at SS and hold at FF; a check at another corner counts from
 # that corner's mean. Mean arrival in ps, from the final layout:
-#   clk      SS  216.1  FF  126.4
-#   cfg_clk  SS  227.2  FF  131.5
+#   clk      SS  211.4  FF  123.4
+#   cfg_clk  SS  225.3  FF  130.9
 set_propagated_clock [all_clocks]
 
 # clk: tile stream
 set tile_in [get_ports {s_tile_tvalid s_tile_tdata[*] s_tile_tlast}]
-set_input_delay -clock clk -max 766.1 $tile_in
-set_input_delay -clock clk -min 126.4 $tile_in
-set_output_delay -clock clk -max 333.9 [get_ports s_tile_tready]
-set_output_delay -clock clk -min -126.4 [get_ports s_tile_tready]
+set_input_delay -clock clk -max 761.4 $tile_in
+set_input_delay -clock clk -min 123.4 $tile_in
+set_output_delay -clock clk -max 338.6 [get_ports s_tile_tready]
+set_output_delay -clock clk -min -123.4 [get_ports s_tile_tready]
 
 # clk: vector stream
 set mv_in [get_ports {s_mv_tvalid s_mv_tdata[*] s_mv_tlast}]
-set_input_delay -clock clk -max 716.1 $mv_in
-set_input_delay -clock clk -min 126.4 $mv_in
-set_output_delay -clock clk -max 283.9 [get_ports s_mv_tready]
-set_output_delay -clock clk -min -126.4 [get_ports s_mv_tready]
+set_input_delay -clock clk -max 711.4 $mv_in
+set_input_delay -clock clk -min 123.4 $mv_in
+set_output_delay -clock clk -max 288.6 [get_ports s_mv_tready]
+set_output_delay -clock clk -min -123.4 [get_ports s_mv_tready]
 
 # clk: pixel stream
 set pix_out [get_ports {m_pix_tvalid m_pix_tdata[*] m_pix_tlast}]
-set_output_delay -clock clk -max 233.9 $pix_out
-set_output_delay -clock clk -min -126.4 $pix_out
-set_input_delay -clock clk -max 666.1 [get_ports m_pix_tready]
-set_input_delay -clock clk -min 126.4 [get_ports m_pix_tready]
+set_output_delay -clock clk -max 238.6 $pix_out
+set_output_delay -clock clk -min -123.4 $pix_out
+set_input_delay -clock clk -max 661.4 [get_ports m_pix_tready]
+set_input_delay -clock clk -min 123.4 [get_ports m_pix_tready]
 
 # clk: pass-through
-set_input_delay -clock clk -max 616.1 [get_ports {pass_in[*]}]
-set_input_delay -clock clk -min 126.4 [get_ports {pass_in[*]}]
-set_output_delay -clock clk -max 183.9 [get_ports {pass_out[*]}]
-set_output_delay -clock clk -min -126.4 [get_ports {pass_out[*]}]
+set_input_delay -clock clk -max 611.4 [get_ports {pass_in[*]}]
+set_input_delay -clock clk -min 123.4 [get_ports {pass_in[*]}]
+set_output_delay -clock clk -max 188.6 [get_ports {pass_out[*]}]
+set_output_delay -clock clk -min -123.4 [get_ports {pass_out[*]}]
 
 # cfg_clk: AXI4-Lite
 set axil_in [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
 set axil_out [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
-set_input_delay -clock cfg_clk -max 1227.2 $axil_in
-set_input_delay -clock cfg_clk -min 131.5 $axil_in
-set_output_delay -clock cfg_clk -max 772.8 $axil_out
-set_output_delay -clock cfg_clk -min -131.5 $axil_out
+set_input_delay -clock cfg_clk -max 1225.3 $axil_in
+set_input_delay -clock cfg_clk -min 130.9 $axil_in
+set_output_delay -clock cfg_clk -max 774.7 $axil_out
+set_output_delay -clock cfg_clk -min -130.9 $axil_out
 
 # resets
 # rst_n is asynchronous and only enters the two-stage synchronizer of clk.
@@ -94,7 +94,7 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # scan
 # scan_out follows the last flop of its chain and scan_in reaches only scan
 # inputs, which scan_en at 0 ignores; both keep half a period
-set_input_delay -clock clk -max 632.1 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 126.4 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 199.9 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -126.4 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 627.4 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 123.4 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 204.6 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -123.4 [get_ports {scan_out[*]}]

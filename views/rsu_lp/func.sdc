@@ -39,44 +39,44 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # -max delays take the mean at SS and the -min delays the mean at FF, so they
 # serve setup at SS and hold at FF; a check at another corner counts from
 # that corner's mean. Mean arrival in ps, from the final layout:
-#   clk      SS  248.1  FF  146.9
-#   cfg_clk  SS  248.1  FF  144.5
+#   clk      SS  250.9  FF  146.4
+#   cfg_clk  SS  264.2  FF  154.6
 set_propagated_clock [all_clocks]
 
 # clk: tile stream
 set tile_in [get_ports {s_tile_tvalid s_tile_tdata[*] s_tile_tlast}]
-set_input_delay -clock clk -max 798.1 $tile_in
-set_input_delay -clock clk -min 146.9 $tile_in
-set_output_delay -clock clk -max 301.9 [get_ports s_tile_tready]
-set_output_delay -clock clk -min -146.9 [get_ports s_tile_tready]
+set_input_delay -clock clk -max 800.9 $tile_in
+set_input_delay -clock clk -min 146.4 $tile_in
+set_output_delay -clock clk -max 299.1 [get_ports s_tile_tready]
+set_output_delay -clock clk -min -146.4 [get_ports s_tile_tready]
 
 # clk: vector stream
 set mv_in [get_ports {s_mv_tvalid s_mv_tdata[*] s_mv_tlast}]
-set_input_delay -clock clk -max 748.1 $mv_in
-set_input_delay -clock clk -min 146.9 $mv_in
-set_output_delay -clock clk -max 251.9 [get_ports s_mv_tready]
-set_output_delay -clock clk -min -146.9 [get_ports s_mv_tready]
+set_input_delay -clock clk -max 750.9 $mv_in
+set_input_delay -clock clk -min 146.4 $mv_in
+set_output_delay -clock clk -max 249.1 [get_ports s_mv_tready]
+set_output_delay -clock clk -min -146.4 [get_ports s_mv_tready]
 
 # clk: pixel stream
 set pix_out [get_ports {m_pix_tvalid m_pix_tdata[*] m_pix_tlast}]
-set_output_delay -clock clk -max 201.9 $pix_out
-set_output_delay -clock clk -min -146.9 $pix_out
-set_input_delay -clock clk -max 698.1 [get_ports m_pix_tready]
-set_input_delay -clock clk -min 146.9 [get_ports m_pix_tready]
+set_output_delay -clock clk -max 199.1 $pix_out
+set_output_delay -clock clk -min -146.4 $pix_out
+set_input_delay -clock clk -max 700.9 [get_ports m_pix_tready]
+set_input_delay -clock clk -min 146.4 [get_ports m_pix_tready]
 
 # clk: pass-through
-set_input_delay -clock clk -max 648.1 [get_ports {pass_in[*]}]
-set_input_delay -clock clk -min 146.9 [get_ports {pass_in[*]}]
-set_output_delay -clock clk -max 151.9 [get_ports {pass_out[*]}]
-set_output_delay -clock clk -min -146.9 [get_ports {pass_out[*]}]
+set_input_delay -clock clk -max 650.9 [get_ports {pass_in[*]}]
+set_input_delay -clock clk -min 146.4 [get_ports {pass_in[*]}]
+set_output_delay -clock clk -max 149.1 [get_ports {pass_out[*]}]
+set_output_delay -clock clk -min -146.4 [get_ports {pass_out[*]}]
 
 # cfg_clk: AXI4-Lite
 set axil_in [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
 set axil_out [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
-set_input_delay -clock cfg_clk -max 1248.0 $axil_in
-set_input_delay -clock cfg_clk -min 144.5 $axil_in
-set_output_delay -clock cfg_clk -max 752.0 $axil_out
-set_output_delay -clock cfg_clk -min -144.5 $axil_out
+set_input_delay -clock cfg_clk -max 1264.2 $axil_in
+set_input_delay -clock cfg_clk -min 154.6 $axil_in
+set_output_delay -clock cfg_clk -max 735.8 $axil_out
+set_output_delay -clock cfg_clk -min -154.6 $axil_out
 
 # resets
 # rst_n is asynchronous and only enters the two-stage synchronizer of clk.
@@ -94,7 +94,7 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # scan
 # scan_out follows the last flop of its chain and scan_in reaches only scan
 # inputs, which scan_en at 0 ignores; both keep half a period, as in shift
-set_input_delay -clock clk -max 748.1 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 146.9 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 251.9 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -146.9 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 750.9 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 146.4 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 249.1 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -146.4 [get_ports {scan_out[*]}]

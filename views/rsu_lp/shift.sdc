@@ -42,29 +42,29 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # -max delays take the mean at SS and the -min delays the mean at FF, so they
 # serve setup at SS and hold at FF; a check at another corner counts from
 # that corner's mean. Mean arrival in ps, from the final layout:
-#   clk      SS  248.1  FF  146.9
-#   cfg_clk  SS  248.1  FF  144.5
+#   clk      SS  250.9  FF  146.4
+#   cfg_clk  SS  264.2  FF  154.6
 set_propagated_clock [all_clocks]
 
 # clk: scan chains
-set_input_delay -clock clk -max 2748.1 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 146.9 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 2251.9 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -146.9 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 2750.9 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 146.4 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 2249.1 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -146.4 [get_ports {scan_out[*]}]
 
 # clk: functional ports and resets, which the tester drives like any input
 # while the reset ports reach the domains directly through scan_mode
 set core_in [get_ports {rst_n s_tile_tvalid s_tile_tdata[*] s_tile_tlast s_mv_tvalid s_mv_tdata[*] s_mv_tlast m_pix_tready pass_in[*]}]
 set core_out [get_ports {s_tile_tready s_mv_tready m_pix_tvalid m_pix_tdata[*] m_pix_tlast pass_out[*]}]
-set_input_delay -clock clk -max 2748.1 $core_in
-set_input_delay -clock clk -min 146.9 $core_in
-set_output_delay -clock clk -max 2251.9 $core_out
-set_output_delay -clock clk -min -146.9 $core_out
+set_input_delay -clock clk -max 2750.9 $core_in
+set_input_delay -clock clk -min 146.4 $core_in
+set_output_delay -clock clk -max 2249.1 $core_out
+set_output_delay -clock clk -min -146.4 $core_out
 
 # cfg_clk: AXI4-Lite and its reset
 set cfg_in [get_ports {cfg_rst_n s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
 set cfg_out [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
-set_input_delay -clock cfg_clk -max 2748.1 $cfg_in
-set_input_delay -clock cfg_clk -min 144.5 $cfg_in
-set_output_delay -clock cfg_clk -max 2251.9 $cfg_out
-set_output_delay -clock cfg_clk -min -144.5 $cfg_out
+set_input_delay -clock cfg_clk -max 2764.2 $cfg_in
+set_input_delay -clock cfg_clk -min 154.6 $cfg_in
+set_output_delay -clock cfg_clk -max 2235.8 $cfg_out
+set_output_delay -clock cfg_clk -min -154.6 $cfg_out
