@@ -69,6 +69,20 @@ rsu_lp,setup_slack_ns,0.025911
 rsu_lp,synth_cells,49792
 rsu_lp,timed_endpoints,60476
 rsu_lp,wire_length_um,426943
+rsu_r3,bench_samples_per_lane_cycle,1
+rsu_r3,cell_area_um2,8738.04
+rsu_r3,core_area_um2,27534.7
+rsu_r3,die_area_um2,30535.6
+rsu_r3,excepted_endpoints,8
+rsu_r3,exceptions,14
+rsu_r3,hold_slack_ns,0.00624
+rsu_r3,max_delays_ns,3
+rsu_r3,period_ns,1
+rsu_r3,power_mw,70.064
+rsu_r3,setup_slack_ns,0.030134
+rsu_r3,synth_cells,49457
+rsu_r3,timed_endpoints,60329
+rsu_r3,wire_length_um,412967
 rsu_spare,bench_samples_per_lane_cycle,1
 rsu_spare,cell_area_um2,8728.62
 rsu_spare,core_area_um2,27534.7
