@@ -251,6 +251,9 @@ include eco/eco2_checks.mk
 
 # runs that pin the edges of revision 3 at the ports, with wrong RTLs
 include tests/edges/edges.mk
+
+# runs that hold revision 3 to its reset and status rules at the ports
+include tests/port_rules/port_rules.mk
 endif
 
 # the speed grade at 1.2 GHz, laid out afresh from revision 3
