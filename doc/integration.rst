@@ -24,7 +24,8 @@ check that the project's equivalence check stands in for, while the
 other three levels passed again. Release 2.0 is the speed grade at 1.2 GHz
 (`Speed grade 1.2 GHz`_), which passed sign-off run 21, made from a clean
 checkout of commit 2afc9c0 with the release bars, where the first four
-levels gave the verdicts of run 17 again.
+levels gave the verdicts of run 17 again. Release 2.2 adds three port rules
+to revision 3 (`Release 2.2`_).
 
 Views
 -----
@@ -146,14 +147,14 @@ section Resets, and the pass-through keeps passing data through both.
        written meanwhile waits in the queue.
    * - ``cfg_rst_n``
      - ``cfg_clk``: register file, job queue
-     - The AXI4-Lite slave takes a request on the first ``cfg_clk`` edge
-       after its synchronized reset ends, unless the core reset is active.
+     - The AXI4-Lite slave takes requests again once its synchronized reset
+       has ended, unless the core reset is active.
 
 The AXI4-Lite ready outputs stay at 0 while either synchronized reset is
-active, and a request held on the port is taken on the first edge after
-both have ended (interface manual, section Resets). Inside the block each
-reset pin reaches its first synchronizer stage within one period of its
-clock, and no hold check applies to it. The Liberty models carry this path
+active. A request held on the port is taken once both have ended, on the
+edge that the interface manual gives for each reset in section Resets.
+Inside the block each reset pin reaches its first synchronizer stage within
+one period of its clock, and no hold check applies to it. The Liberty models carry this path
 as a setup arc to the reset's own clock with no hold arc, so an SoC that
 drives a reset from a register can time it, and an asynchronous source
 needs no constraint.
@@ -754,3 +755,53 @@ enable logic. The derivative's 16 chains and their listing are its own
 ``scan_mode`` out by the arcs that it reaches, as the speed grade's do. The
 derivative is judged with ``signoff/rsu_lp.toml``, and ``make lp-final``
 builds it from the RTL of revision 3 and the patches of ``lp/rtl``.
+
+Release 2.2
+-----------
+
+Release 2.2 adds three port rules to revision 3 and carries them in three
+blocks: ``rsu_r3``, revision 3 laid out afresh at 1.0 GHz on the
+footprint of release 1.3, the speed grade ``rsu_g12`` and the low-power
+derivative ``rsu_lp``. Each block keeps the ports, pins, registers, clocks
+and port budgets of its earlier release (1.3, 2.0 and 2.1), and ``ID``
+stays 0x52535503. The interface manual, sections Revisions, Registers and
+Resets, gives the rules in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - releases 1.3 to 2.1
+     - release 2.2
+   * - ``m_pix_tvalid`` at a core reset
+     - still 1 on the first edge of the reset, on which a beat of the cut
+       job can be taken
+     - 0 from the edge at which the synchronized core reset becomes active
+   * - ``STATUS`` at a job's start and end
+     - a read can show a starting job as queued and busy, or an ending job
+       as neither busy nor done
+     - each job counted once, as queued, busy or done
+   * - ``done`` for a job whose last beat is taken on or just before the
+       edge at which the core reset becomes active
+     - not counted
+     - counted
+
+Because ``ID`` does not change, software that depends on these rules must
+know the release that it runs on.
+
+``rsu_r3`` takes the place of release 1.3 in the SoC floorplan unchanged.
+Its LEF equals that of release 1.3 but for its first line, and its timing
+models, hand-off SDCs, SPEF and scan chains are those of its own layout.
+The views are in ``views/rsu_r3/``, and ``make r3-views`` writes them with
+the GDS, netlist, SPEF and slice report to ``build/r3/views/``. The chain
+listing is written by its placement to ``build/r3/reports/scan_chains.txt``.
+The timing models and hand-off SDCs of ``rsu_g12`` and ``rsu_lp`` in
+``views/rsu_g12/`` and ``views/rsu_lp/`` are written again from their
+layouts of the RTL with these rules, and their LEFs are unchanged.
+
+``rsu_r3`` is judged with ``signoff/rsu_r3.toml``, which takes the sources
+of revision 3 from ``build/eco2/src/`` (``make eco2-source``), and ``make
+r3-final`` builds it. ``make signoff`` judges it and its own checks in place
+of release 1.3. Release 1.3 keeps the earlier rules, its layout no longer
+matches the sources that ``make eco2-source`` writes, and it builds at
+commit d04f1fa.

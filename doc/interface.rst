@@ -241,6 +241,10 @@ encoder.
      - must be 0; a beat with any of these bits set is binned as usual and
        sets ``STATUS.mv_reserved``
 
+``dx`` and ``dy`` give how far the block's content moved since the
+reference frame, positive to the right and down, the negative of a motion
+vector that points from the block to its reference.
+
 ``s_mv_tlast`` marks the last vector of a frame of the beat's sensor. That
 beat is binned first, and the frame end then starts the sensor's solve (see
 `Knot solve`_). From the beat with ``tlast`` until the smoother has written
@@ -248,7 +252,8 @@ the sensor's 16 knots, every vector of that sensor waits in the stream:
 vectors are taken in order, so a waiting vector at the head also holds the
 vectors of other sensors behind it. Vectors of other sensors that reach the
 head first are taken as usual. The wait lasts at most 1,500 cycles after the
-``tlast`` beat when no other solve is pending.
+``tlast`` beat when no other solve is pending, and 1,500 cycles more for
+each solve that runs before it.
 
 Vectors of one frame may arrive in any row order. Each vector is binned with
 the ``knot_scale`` of its sensor as the register holds it when the vector
@@ -287,9 +292,12 @@ Knot solve
 
 Solves of pending sensors run one at a time. When a solve ends, the next
 starts with the first pending sensor after the one just solved, in the order
-0, 1, 2, 3, 0. ``lambda`` and ``keep`` are taken from the registers when the
-solve starts. The solve finds the knot displacements ``d`` of the
-regularised least-squares fit, by the Thomas recurrence:
+0, 1, 2, 3, 0. With no other solve pending, a solve starts within 100
+cycles of the ``clk`` edge that takes the frame's ``tlast`` beat. ``lambda``
+and ``keep`` are taken from the registers on the edge at which the solve
+starts, so a ``LAMBDA`` or ``SMOOTH`` write taken on an earlier
+``cfg_clk`` edge applies to it. The solve finds the knot displacements
+``d`` of the regularised least-squares fit, by the Thomas recurrence:
 
 .. code-block:: text
 
@@ -326,9 +334,8 @@ core reset. As the solve produces ``d[k]``:
    c = (e + 4) >> 3
 
 ``e`` is in 1/256 samples and ``c``, the knot's correction, in 1/32 samples,
-so corrections lie within 16 samples and 16 rows. The state leaks by
-``keep``/256 a frame, so a steady pan decays out of ``e`` and jitter stays in
-it.
+so corrections lie within 16 samples and 16 rows. A steady pan of ``d`` a
+frame holds ``e`` at ``keep * d / (256 - keep)``, while jitter stays in it.
 
 Correction sets
 ~~~~~~~~~~~~~~~
@@ -357,7 +364,9 @@ Jobs run one at a time, in the order written. A job starts when the previous
 job has sent its last output beat, the knot memory has been cleared after a
 core reset, and the job is at the head of the queue. It takes ``height`` and
 ``knot_scale`` of its sensor from the registers when it starts, and copies the
-16 corrections of the sensor's current set.
+16 corrections of the sensor's current set. With the tile stream offered, a
+job that starts at once takes its first tile beat within 32 cycles of the
+``cfg_clk`` edge at which the slave takes its ``JOB`` write.
 
 The plane height ``Hp`` is ``height`` for luma (plane 0) and ``height >> 1``
 for chroma (planes 1 and 2). Output row ``y``, from 0 to ``Hp - 1``, takes
@@ -384,8 +393,9 @@ Tile stream
 A job takes ``Hp`` source rows of 24 beats each, rows in order from 0.
 Sample ``i`` of a beat is in bits ``8i+7:8i``, and beat ``n`` of a row holds
 tile columns ``8n`` to ``8n+7``. ``s_tile_tlast`` must be 1 on beat 23 of
-every row and 0 on the others. A row always ends at beat 23; a ``tlast`` out
-of place sets ``STATUS.tile_framing`` and changes nothing else.
+every row and 0 on the others. A row always ends at beat 23, and a beat whose
+``tlast`` differs from this, on beat 23 or on any other, sets
+``STATUS.tile_framing`` and changes nothing else.
 
 The block takes tile beats only while a job runs and rows of it remain.
 Source row ``r`` is taken only once the resampler has finished every output
@@ -535,7 +545,8 @@ address and its data may arrive in any order and in any cycles.
      - the bytes whose ``wstrb`` bit is 1 are written; response OKAY
    * - a write to ``JOB`` with ``wstrb[0]`` 1 and fewer than two jobs queued
      - the job is queued; response OKAY
-   * - a write to ``JOB`` with two jobs queued and none leaving on that edge
+   * - a write to ``JOB`` with ``wstrb[0]`` 1, two jobs queued and none
+       leaving on that edge
      - the job is dropped, ``STATUS.overflow`` is set; response SLVERR
    * - a write to ``JOB`` with ``wstrb[0]`` 0
      - nothing is queued; response OKAY
@@ -593,9 +604,13 @@ Resets
        on the edge at which they fall waits in its slice until both resets
        have ended, so no write is lost or answered without effect.
    * - ``rst_n`` released
-     - The knot memory is cleared in 64 cycles. ``s_mv_tready`` rises, and
-       jobs start, only after that. A write taken before the reset and held
-       in the register slice takes effect once both resets have ended.
+     - The knot memory is cleared on the 64 ``clk`` edges after the edge at
+       which the synchronized core reset ends, and ``s_mv_tready`` rises on
+       the 65th. No job starts before that edge. The slave takes a request
+       held on the port on the second ``cfg_clk`` edge after the core reset
+       ends, unless the register reset is active. A write taken before the
+       reset and held in the register slice takes effect once both resets
+       have ended.
    * - ``cfg_rst_n`` asserted alone
      - Every register of the ``cfg_clk`` domain returns to its reset value,
        the job queue empties, and the AXI4-Lite ready and valid outputs are
@@ -603,8 +618,9 @@ Resets
        on, consumes its tile rows and sends its rows with the settings that
        it took at its start, but its end is not counted. Solves go on.
    * - ``cfg_rst_n`` released
-     - The slave takes a request on the first edge after its synchronized
-       reset ends, unless the core reset is active.
+     - The slave takes a request held on the port on the first ``cfg_clk``
+       edge after the synchronized register reset ends, unless the core
+       reset is active.
    * - either reset
      - The pass-through keeps passing data.
 

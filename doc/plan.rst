@@ -30,7 +30,7 @@ Units
    * - vector binning
      - ``rsu_mv_bin``
      - ``clk``
-     - input slice, one vector a cycle, sums of the two bracketing knots
+     - input slice, sums of one pair of bracketing knots in registers
    * - knot memory
      - ``rsu_knot_mem``
      - ``clk``
@@ -100,9 +100,14 @@ output directly, so the reset can be controlled in test. Every other
 register uses the synchronized reset synchronously: ASAP7 has no scan
 flip-flop with an asynchronous reset.
 
-Both halves of each crossing are cleared while either synchronized reset is
-active, and the event output of every toggle pair is masked meanwhile, so a
-pair cleared on one edge and its copy on another never shows a false event.
+Both halves of the pop toggle pair are cleared while either synchronized
+reset is active, and its event output is masked meanwhile, so a pair cleared
+on one edge and its copy on another never shows a false event. The done
+toggle pair is cleared, and its event output masked, by the register reset
+alone. A core reset changes neither of its halves, so it shows no false
+event, and a job whose last beat is taken on the edge at which the core
+reset becomes active is still counted. Releases before 2.2 clear and mask the
+done pair in either reset.
 The clock domains see each other's synchronized reset directly, as a
 synchronous signal. The AXI4-Lite ready outputs are held at 0 while either
 reset is active, so no job is accepted into a queue that is held empty. A
@@ -411,12 +416,16 @@ Vector flow control
 ~~~~~~~~~~~~~~~~~~~
 
 ``s_mv_tready`` is a register output, so it is decided a cycle before the
-beat it takes. While no sensor is held, binning takes one beat a cycle.
-From a ``tlast`` beat until the sensor's smoother has finished, binning
-takes a beat only after it has seen the beat's sensor at the port for one
-cycle, so no vector of a held sensor is ever taken and the stream runs at
-one beat every two cycles meanwhile. ``STATUS.pending`` shows a sensor from
-the cycle after its ``tlast`` beat is taken.
+beat it takes. Binning keeps the sums of one knot pair of one sensor. While
+no sensor is held it takes one beat a cycle as long as the beats stay in
+that pair, and each beat of another pair or sensor costs 10 cycles more,
+with the knot memory otherwise idle, while the old pair is written back and
+the new one read. A vector of weight 0 changes no pair. From a ``tlast``
+beat until the sensor's smoother has finished, binning takes a beat only
+after it has seen the beat's sensor at the port for one cycle, so no vector
+of a held sensor is ever taken and the stream runs at one beat every two
+cycles within a pair meanwhile. ``STATUS.pending`` shows a sensor from the
+cycle after its ``tlast`` beat is taken.
 
 Solver precision
 ~~~~~~~~~~~~~~~~

@@ -29,9 +29,9 @@
  Clocks and resets
  -----------------
  
-@@ -330,6 +352,11 @@
- ``keep``/256 a frame, so a steady pan decays out of ``e`` and jitter stays in
- it.
+@@ -337,6 +359,11 @@
+ so corrections lie within 16 samples and 16 rows. A steady pan of ``d`` a
+ frame holds ``e`` at ``keep * d / (256 - keep)``, while jitter stays in it.
  
 +The limit clamps a knot when ``((e + d[k]) * keep) >> 8`` lies outside -4096
 +to 4096 on either axis, that is whenever ``sat`` changes the value. A value
@@ -41,7 +41,7 @@
  Correction sets
  ~~~~~~~~~~~~~~~
  
-@@ -446,8 +473,8 @@
+@@ -456,8 +483,8 @@
     * - 0x000
       - ``ID``
       - read
@@ -52,7 +52,7 @@
     * - 0x004
       - ``SMOOTH``
       - read, write
-@@ -513,11 +540,92 @@
+@@ -523,11 +550,92 @@
     * - 26
       - ``mv_reserved``
       - sticky: a vector had a reserved bit set
