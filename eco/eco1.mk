@@ -70,3 +70,9 @@ $(ECO1)/final.gds: $(ECO1)/final.def scripts/gds_merge.py
 	$(PYTHON) scripts/gds_merge.py --def $< --top $(DESIGN) --tech $(PLATFORM)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeram.*' --out $@ \
 		> $(ECO1_LOGS)/7_gds.log 2>&1 || { tail -20 $(ECO1_LOGS)/7_gds.log; exit 1; }
+
+# signoff's early checks of release 1.1 on the synthesis of revision 2, since
+# its layout starts from the routed database of release 1.0
+.PHONY: eco1-early
+eco1-early: $(ECO1)/1_synth.v
+	$(SIGNOFF) run signoff/rsu_eco1.toml --early $<

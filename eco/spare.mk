@@ -80,3 +80,9 @@ $(SPARE_REPORTS)/timing.txt: $(TIMING_FIGURES) | $(SPARE_REPORTS)
 	awk '$$1 == "spare" && ($$5 < 0 || $$7 < 0) { print "spare-timing: negative slack in", $$2, "at", $$3; bad = 1 } \
 		END { exit bad }' $@.new
 	mv $@.new $@
+
+# signoff's early checks of release 1.2 on the synthesis of revision 2, its
+# function and sources
+.PHONY: spare-early
+spare-early: $(ECO1)/1_synth.v
+	$(SIGNOFF) run signoff/rsu_spare.toml --early $<

@@ -13,7 +13,7 @@ G12_SETTINGS := $(sort $(wildcard g12/settings/*.tcl))
 
 G12_VARS = GRADE=g12 OUT=$(G12) FLOW=$(G12_FLOW) SETTINGS=$(G12_FLOW)/settings FUNC_SDC=constraints/g12/func.sdc \
 	RTL_FILES="$(G12_RTL)" VTS="R L SL" FINAL_FROM=$(G12)/8_spare_eco.odb \
-	ECO_SPEF=$(G12)/5_route_signoff.spef MODEL_BYPASS=constraints/model_bypass.sdc
+	ECO_SPEF=$(G12)/5_route_signoff.spef MODEL_BYPASS=constraints/model_bypass.sdc LEVEL_CONFIG=signoff/rsu_g12.toml
 
 .PHONY: g12-source g12-flow
 

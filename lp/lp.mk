@@ -16,7 +16,7 @@ LP_FUNC_SDC := constraints/func.sdc
 
 LP_VARS = GRADE=lp OUT=$(LP) FLOW=$(LP_FLOW) SETTINGS=$(LP_FLOW)/settings FUNC_SDC=$(LP_FUNC_SDC) \
 	RTL_FILES="$(LP_RTL)" VTS="R L" FINAL_FROM=$(LP)/8_spare_eco.odb ECO_SPEF=$(LP)/5_route_signoff.spef \
-	MODEL_BYPASS=constraints/model_bypass.sdc
+	MODEL_BYPASS=constraints/model_bypass.sdc LEVEL_CONFIG=signoff/rsu_lp.toml
 
 # Sources and scripts are written by the make that starts the level's own.
 # There the RTL files take the empty rule that g12/g12.mk gives them under
@@ -100,14 +100,15 @@ lp-signoff-inputs: $(LP)/src.stamp $(LP)/flow.stamp
 # with its settings and four-state bench; the floorplan check holds the
 # layout to the floorplan figures of release 1.0. The spare check and its
 # self-test, the timing on the sign-off's extraction, the arcs of the timing
-# models against those of a case on scan_mode and the edge runs on the
-# level's RTL follow, with the edge runs' self-test in the level's folder.
+# models against those of a case on scan_mode, the edge runs and the
+# port-rule runs on the level's RTL follow, with the edge runs' self-test in
+# the level's folder.
 own-signoff-lp: $(LP)/final.v $(LP)/final.def
 	status=0; \
 	$(MAKE) -k $(LP_VARS) XCHECK_TB=$(LP_SRC)/tb own-signoff own-checks-selftest check-floorplan-selftest || status=1; \
 	$(MAKE) $(LP_VARS) check-floorplan CHECK_DEF=$(LP)/final.def || status=1; \
 	$(MAKE) -k lp-spare-check lp-spare-check-selftest lp-timing lp-model-bypass-check lp-model-bypass-check-selftest \
-		lp-edges || status=1; \
+		lp-edges lp-port-rules || status=1; \
 	$(MAKE) -k edges-selftest EDGES=$(LP)/edges || status=1; exit $$status
 
 lp-spare-check: $(LP)/final.def
