@@ -138,6 +138,7 @@ runs are named by their ``+test`` plusarg.
      - A toggle pair cleared on two clocks differs for one core cycle and
        starts a job from an empty queue.
      - serious
-     - Event outputs of every toggle pair are masked while either reset is
-       active.
-     - ``cfg_reset``
+     - Event outputs of the pop toggle pair are masked while either reset
+       is active. The done pair is cleared and masked by the register reset
+       alone, and the core reset changes neither of its halves.
+     - ``cfg_reset``, port-rule run ``done_reset``

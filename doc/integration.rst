@@ -594,12 +594,11 @@ stage to ``build/eco2/reports/scan_chains.txt``.
 The views of release 1.3 are in ``views/rsu_eco2/``, and ``make
 views-eco2`` writes them with the GDS, netlist, SPEF and slice report to
 ``build/eco2/views/``. Release 1.3 is judged with
-``signoff/rsu_eco2.toml``, which takes the sources of revision 3 from
-``build/eco2/src/`` (``make eco2-source``) and holds the layout to that of
-release 1.2 for ports, pins, outline, placement, base layers and clock
-trees, and for the wires and vias of V5 to M9. ``make eco2-final`` builds
-it from the final database of release 1.2, which stays buildable beside it
-with releases 1.0 and 1.1.
+``signoff/rsu_eco2.toml``, which holds the layout to that of release 1.2 for
+ports, pins, outline, placement, base layers and clock trees, and for the
+wires and vias of V5 to M9. At commit d04f1fa ``make eco2-final`` builds it
+from the final database of release 1.2, and ``make eco2-source`` writes the
+sources of revision 3 that it matches (see `Release 2.2`_).
 
 In sign-off run 17 (commit 48b3b2d, ``make signoff SIGNOFF_FLAGS=--release``
 from a clean checkout with an empty build folder) ``rsu_eco2`` passed 30

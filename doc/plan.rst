@@ -715,8 +715,10 @@ leaves and chains in this way.
 Metal-only ECO 2
 ----------------
 
-Revision 3 is made on the final layout of release 1.2 in spare cells and
-the metal and via layers alone, so that only the changed masks are remade.
+Release 1.3 makes revision 3 on the final layout of release 1.2 in spare
+cells and the metal and via layers alone, so that only the changed masks
+are remade. Release 2.2 lays revision 3 out afresh (section Clocking and
+resets gives its done pair), and this change runs at commit d04f1fa.
 Every cell, fill cell and base layer of release 1.2 stays. The change gives
 ``tile_framing`` and ``mv_reserved`` the rule of ``clamped``: a clear has no
 effect on a bit on the two ``clk`` edges after an event of that bit.
