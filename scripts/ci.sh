@@ -25,32 +25,36 @@ step() {
   fi
 }
 
-# steps side by side, each NAME=TARGET a make target with a log of its own,
-# printed when all have ended
-parallel_steps() {
-  local logs=build/ci_logs
-  mkdir -p $logs
-  local names=() targets=() pids=() starts=()
-  local item
-  for item in "$@"; do
-    names+=("${item%%=*}")
-    targets+=("${item#*=}")
-    make "${item#*=}" > "$logs/${item%%=*}.log" 2>&1 &
-    pids+=($!)
-    starts+=($SECONDS)
-  done
+# A step in the background: make TARGET with a log of its own, started as
+# soon as its inputs exist and collected by background_collect, which
+# prints each log's end and counts the step.
+background_names=()
+background_targets=()
+background_pids=()
+background_starts=()
+background_start() {
+  mkdir -p build/ci_logs
+  echo "=== $1: make $2, started in the background"
+  make "$2" > "build/ci_logs/$1.log" 2>&1 &
+  background_names+=("$1")
+  background_targets+=("$2")
+  background_pids+=($!)
+  background_starts+=($SECONDS)
+}
+background_collect() {
   local index
-  for index in "${!pids[@]}"; do
-    local name=${names[$index]}
-    if wait "${pids[$index]}"; then
+  for index in "${!background_pids[@]}"; do
+    local name=${background_names[$index]}
+    local log=build/ci_logs/$name.log
+    if wait "${background_pids[$index]}"; then
       passed=$((passed + 1))
-      echo "=== $name: make ${targets[$index]}, side by side"; tail -3 "$logs/$name.log"
-      echo "=== $name passed, group ended after $((SECONDS - ${starts[$index]})) s"
+      echo "=== $name: make ${background_targets[$index]}"; tail -3 "$log"
+      echo "=== $name passed, collected $((SECONDS - ${background_starts[$index]})) s after its start"
     else
       failed=$((failed + 1))
       failures="$failures $name"
-      echo "=== $name: make ${targets[$index]}, side by side"; tail -30 "$logs/$name.log"
-      echo "=== $name FAILED, group ended after $((SECONDS - ${starts[$index]})) s"
+      echo "=== $name: make ${background_targets[$index]}"; tail -30 "$log"
+      echo "=== $name FAILED, collected $((SECONDS - ${background_starts[$index]})) s after its start"
     fi
   done
 }
@@ -69,6 +73,7 @@ step model python3 -m pytest -q model
 step product make product-test
 step signoff-front signoff run signoff/rsu.toml --only lock,design,bench,coverage,mutants
 step flow make place
+background_start early early
 step own-checks make -k own-checks
 step own-checks-selftest make own-checks-selftest
 step floorplan-selftest make check-floorplan-selftest
@@ -78,6 +83,9 @@ step equivalence make equivalence
 step eco1-source make eco1-source
 step eco1-model python3 -m pytest -q build/eco1/src/model
 step eco1-front signoff run signoff/rsu_eco1.toml --only lock,design,bench
+step eco1-synth make build/eco1/1_synth.v
+background_start eco1-early eco1-early
+background_start spare-early spare-early
 
 # Release 1.2 has the design file and bench of revision 2, so its front end
 # would repeat the one above exactly; its configuration is only read.
@@ -87,8 +95,9 @@ step spare-config signoff validate signoff/rsu_spare.toml
 # runs with their wrong RTLs, and the level's flow through placement
 step rev3-source make eco2-source
 step r3-front signoff run signoff/rsu_r3.toml --only lock,design,bench
-step port-rules make -j 4 port-rules port-rules-selftest
+background_start port-rules port-rules-all
 step r3-flow make r3-place
+background_start r3-early r3-early
 
 # the speed grade at 1.2 GHz: revision 3 and its bench at 833 ps, the runs
 # that pin its edges with their wrong RTLs, and the grade's flow through
@@ -97,6 +106,7 @@ step g12-source make g12-source
 step g12-front signoff run signoff/rsu_g12.toml --only lock,design,bench
 step edges make -j 4 edges-bench edges-selftest
 step g12-flow make g12-place
+background_start g12-early g12-early
 step g12-vt-share make g12-vt-share
 
 # the low-power derivative: revision 3 with its power patches and the bench
@@ -105,14 +115,15 @@ step lp-source make lp-source
 step lp-front signoff run signoff/rsu_lp.toml --only lock,design,bench
 step lp-edges make lp-edges
 step lp-gating make lp-gating lp-gating-selftest
-step lp-port-rules make lp-port-rules
+background_start lp-port-rules lp-port-rules
 step lp-flow make lp-place
+background_start lp-early lp-early
 
-# the early sign-off of every level of make signoff: on the placed DEF of
-# each level that CI places, and on the synthesis of revision 2 for releases
-# 1.1 and 1.2, whose layouts start from routed databases
-parallel_steps early=early r3-early=r3-early g12-early=g12-early lp-early=lp-early eco1-early=eco1-early \
-  spare-early=spare-early
+# The port-rule runs and the early sign-off of every level of make signoff,
+# started above: the early runs on the placed DEF of each level that CI
+# places, and on the synthesis of revision 2 for releases 1.1 and 1.2, whose
+# layouts start from routed databases.
+background_collect
 
 # the dry run of make signoff
 step signoff-dry-run make signoff-dry-check

@@ -77,3 +77,8 @@ lp-port-rules: lp-source $(PORT_RULES_TB) $(PORT_RULES_VERDICTS)
 	$(call port_rules_runs,$(LP_RTL),$(sort $(wildcard $(LP_SRC)/tb/models/*.sv)) $(PORT_RULES_TB),$(PORT_RULES)/lp)
 	$(PYTHON) $(PORT_RULES_VERDICTS) expect lp $(PORT_RULES)/lp/verdicts.txt $(PORT_RULES_COUNT)
 endif
+
+# the runs and their wrong RTLs in one target, four at a time
+.PHONY: port-rules-all
+port-rules-all: $(ECO2)/src.stamp
+	$(MAKE) -j 4 port-rules port-rules-selftest
