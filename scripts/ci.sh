@@ -34,10 +34,10 @@ background_pids=()
 background_starts=()
 background_start() {
   mkdir -p build/ci_logs
-  echo "=== $1: make $2, started in the background"
-  make "$2" > "build/ci_logs/$1.log" 2>&1 &
+  echo "=== $1: make ${*:2}, started in the background"
+  make "${@:2}" > "build/ci_logs/$1.log" 2>&1 &
   background_names+=("$1")
-  background_targets+=("$2")
+  background_targets+=("${*:2}")
   background_pids+=($!)
   background_starts+=($SECONDS)
 }
@@ -104,7 +104,7 @@ background_start r3-early r3-early
 # placement with its SLVT share
 step g12-source make g12-source
 step g12-front signoff run signoff/rsu_g12.toml --only lock,design,bench
-step edges make -j 4 edges-bench edges-selftest
+background_start edges -j 4 edges-bench edges-selftest
 step g12-flow make g12-place
 background_start g12-early g12-early
 step g12-vt-share make g12-vt-share
@@ -114,12 +114,12 @@ step g12-vt-share make g12-vt-share
 step lp-source make lp-source
 step lp-front signoff run signoff/rsu_lp.toml --only lock,design,bench
 step lp-edges make lp-edges
-step lp-gating make lp-gating lp-gating-selftest
+background_start lp-gating lp-gating lp-gating-selftest
 background_start lp-port-rules lp-port-rules
 step lp-flow make lp-place
 background_start lp-early lp-early
 
-# The port-rule runs and the early sign-off of every level of make signoff,
+# The edge, gating and port-rule runs and the early sign-off of every level of make signoff,
 # started above: the early runs on the placed DEF of each level that CI
 # places, and on the synthesis of revision 2 for releases 1.1 and 1.2, whose
 # layouts start from routed databases.
