@@ -6,6 +6,6 @@
 # cover aims at 14 um, where every register stays within the reach.
 set spare_aim {14.0 19.0}
 
-# the cover of the derivative's own layout reaches every register with 87
+# the cover of the derivative's own layout reaches every register with 90
 # islands
-set spare_islands 87
+set spare_islands 90
