@@ -54,7 +54,7 @@ rsu_g12,power_mw,84.588
 rsu_g12,setup_slack_ns,0.01616
 rsu_g12,synth_cells,50266
 rsu_g12,timed_endpoints,60329
-rsu_g12,wire_length_um,409708
+rsu_g12,wire_length_um,421504
 rsu_lp,bench_samples_per_lane_cycle,1
 rsu_lp,cell_area_um2,8906.15
 rsu_lp,core_area_um2,27534.7
