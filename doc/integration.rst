@@ -796,7 +796,10 @@ the GDS, netlist, SPEF and slice report to ``build/r3/views/``. The chain
 listing is written by its placement to ``build/r3/reports/scan_chains.txt``.
 The timing models and hand-off SDCs of ``rsu_g12`` and ``rsu_lp`` in
 ``views/rsu_g12/`` and ``views/rsu_lp/`` are written again from their
-layouts of the RTL with these rules, and their LEFs are unchanged.
+layouts of the RTL with these rules, and their LEFs are unchanged. The
+figures of sections `Speed grade 1.2 GHz`_ and `Low-power derivative`_ are
+those of releases 2.0 and 2.1. The README gives those of release 2.2,
+among them 90 spare islands for the derivative where release 2.1 has 87.
 
 ``rsu_r3`` is judged with ``signoff/rsu_r3.toml``, which takes the sources
 of revision 3 from ``build/eco2/src/`` (``make eco2-source``), and ``make

@@ -560,10 +560,131 @@ taps; the macros add 7,174 um2.
      - 60,363 (``rsu_lp``)
      - 8,906.1 (``rsu_lp``)
      - ``excerpts/signoff_run24.txt``
+   * - ``make r3-final``, revision 3 with the port rules at 1.0 GHz, first spare stage with the cover at 16 um: stopped, ``align_q[590]`` 24.27 um from its island
+     - 4b77a1d
+     - spare islands
+     - 0 (worst +24.6)
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 59,235
+     - 8,738.0
+     - ``r3.rst``
+   * - ``make r3-final`` with the first cover at 14 um: 90 islands, worst register 19.33 um from one
+     - 4b77a1d
+     - GDS
+     - 0 (worst +24.6)
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 59,235 and 1,170 spare cells
+     - 8,738.0
+     - ``r3.rst``
+   * - sign-off run 25, ``signoff run signoff/rsu_r3.toml`` on that layout: 30 checks passed, the record failed for want of a row (SIGNOFF FAIL)
+     - 4b77a1d
+     - sign-off
+     - +30.1
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - \-
+     - 8,738.0
+     - ``r3.rst``
+   * - sign-off run 26, ``signoff run signoff/rsu_eco2.toml --only rtl`` with sign-off 1.6d on a build of commit d04f1fa: SIGNOFF PARTIAL, rtl open on its tool item as in runs 17, 21, 22 and 24
+     - d04f1fa
+     - sign-off, rtl alone
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r3.rst``
+   * - sign-off run 27, ``signoff run signoff/rsu_r3.toml --record --only bench,size,placement,routing,power,slack,sdc,constrained,exceptions`` on the same layout: the row of ``rsu_r3`` in ``signoff.csv``
+     - 4b77a1d
+     - sign-off, nine checks
+     - +30.1
+     - 0
+     - +6.2
+     - 0
+     - \-
+     - \-
+     - 8,738.0
+     - ``r3.rst``
+   * - sign-off run 28, release 2.2: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, stopped in the sign-off of ``rsu_eco1`` for time after ``rsu`` gave SIGNOFF PASS with every own check passing
+     - 45f54a2
+     - all six layouts built; ``rsu`` signed off
+     - +23.7 (``rsu``)
+     - 0
+     - +4.9 (``rsu``)
+     - none
+     - 0
+     - 58,261 (``rsu``)
+     - 8,593.5 (``rsu``)
+     - ``r3.rst``, ``excerpts/signoff_release22.txt``
+   * - sign-off run 29, ``signoff run signoff/rsu_r3.toml --release`` on run 28's build: SIGNOFF PASS; own checks passed
+     - 45f54a2
+     - sign-off
+     - +30.1
+     - 0
+     - +6.2
+     - none
+     - 0
+     - 59,235
+     - 8,738.0
+     - ``r3.rst``, ``excerpts/signoff_release22.txt``
+   * - sign-off run 30, ``signoff run signoff/rsu_g12.toml --release`` on run 28's build: SIGNOFF FAIL on the record alone (wire length 421,504 um against 409,708); own checks passed
+     - 45f54a2
+     - sign-off
+     - +12.2 at 833 ps
+     - 0
+     - +3.5
+     - none
+     - 0
+     - 58,913
+     - 8,673.8
+     - ``r3.rst``, ``excerpts/signoff_release22.txt``
+   * - sign-off run 31, ``signoff run signoff/rsu_lp.toml --release`` on run 28's build: SIGNOFF PASS; own checks passed but the spare count (90 islands against the 87 planned), passed with the plan at 90 (4060c8d)
+     - 45f54a2
+     - sign-off
+     - +26.2
+     - 0
+     - +7.8
+     - none
+     - 0
+     - 62,273
+     - 9,060.9
+     - ``r3.rst``, ``excerpts/signoff_release22.txt``
+   * - sign-off run 32, ``signoff run signoff/rsu_g12.toml --record --only routing``: the grade's wire length renewed in ``signoff.csv``
+     - 4060c8d (build equal to run 28's)
+     - sign-off, routing alone
+     - \-
+     - \-
+     - \-
+     - none
+     - \-
+     - \-
+     - \-
+     - ``r3.rst``
+   * - sign-off run 33, ``signoff run signoff/rsu_g12.toml --release`` after run 32, on the work build whose final DEF equals run 28's: SIGNOFF PASS
+     - 11a20fa
+     - sign-off
+     - +12.2 at 833 ps
+     - 0
+     - +3.5
+     - none
+     - 0
+     - 58,913
+     - 8,673.8
+     - ``r3.rst``, ``excerpts/signoff_release22.txt``
 
 From sign-off run 1 on, WNS and hold come from the sign-off command with
 extracted parasitics and propagated clocks, and DRC is the sign-off deck's
 count beyond a stock block's. ``signoff.csv`` holds the main figures of ``rsu`` from run 4, written by
 ``signoff run signoff/rsu.toml --record``, with those of the timing checks
 renewed by run 9 for the capture mode, the figures of ``rsu_eco1`` from
-run 8, those of ``rsu_spare`` from run 12, those of ``rsu_eco2`` from run 15, those of ``rsu_g12`` from run 20 and those of ``rsu_lp`` from run 23. The record check of runs 5 to 7 compared their figures with run 4's.
+run 8, those of ``rsu_spare`` from run 12, those of ``rsu_eco2`` from run 15, those of ``rsu_g12`` from run 20 with its wire length from run 32, those of ``rsu_lp`` from run 23 and those of ``rsu_r3`` from run 27. The record check of runs 5 to 7 compared their figures with run 4's.

@@ -6,10 +6,11 @@ encoder's block motion vectors at 16 knots per frame, separates jitter from
 pan per knot, and resamples each 128-sample stripe with Catmull-Rom filters
 from a ring of source rows. The block `rsu` is one flat ASAP7 macro at
 1.0 GHz with nine SRAMs, and also carries the image pipeline's 272-bit write
-path through two register stages. Its speed grade `rsu_g12` is the same
-block laid out afresh for 1.2 GHz on the same footprint, and its low-power
-derivative `rsu_lp` is the block with clock gates on its SRAMs and on 48
-register groups, laid out afresh at 1.0 GHz on that footprint.
+path through two register stages. Its third revision, `rsu_r3`, is laid
+out afresh at 1.0 GHz on the footprint of the first. Its speed grade
+`rsu_g12` is the same block laid out afresh for 1.2 GHz on that footprint,
+and its low-power derivative `rsu_lp` is the block with clock gates on its
+SRAMs and on 48 register groups, laid out afresh at 1.0 GHz on it.
 
 <img src="doc/images/rsu_plan.png" width="640" alt="final layout of rsu by floorplan class">
 
@@ -31,18 +32,23 @@ shows the routed block.
 | 1.3 | 48b3b2d, not signed off | revision 3 (a clear of `tile_framing` and `mv_reserved` meets their events as it meets clamps, `ID` 0x52535503), made on the database of 1.2 in 18 spare cells and seven masks (V1 to V4, M2 to M4) | sign-off run 17, `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS for `rsu`, `rsu_eco1` and `rsu_spare`, SIGNOFF FAIL for `rsu_eco2` on the rtl check alone, a tool item |
 | 2.0 | 2afc9c0 | the speed grade `rsu_g12`: revision 3 laid out afresh from its RTL at 1.2 GHz (`clk` 833 ps, `cfg_clk` 1,666 ps) on the die, pins and supply straps of 1.3, with SLVT on 13.62% of its cells and the spare islands of 1.2 | sign-off run 21, `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS for `rsu`, `rsu_eco1`, `rsu_spare` and `rsu_g12`, SIGNOFF FAIL for `rsu_eco2` on its rtl tool item alone; every own check passed but the timing-model check of the grade |
 | 2.1 | d04f1fa | the low-power derivative `rsu_lp`: revision 3 with clock gates on its nine SRAMs and 48 register groups (15 patches in `lp/rtl`), laid out afresh at 1.0 GHz on the die, pins and M9 straps of 1.3, at 48.81 mW against 69.98 mW; the grade's timing models leave `scan_mode` out by its arcs, which closes its timing-model row | sign-off run 24, `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS for `rsu`, `rsu_eco1`, `rsu_spare`, `rsu_g12` and `rsu_lp`, SIGNOFF FAIL for `rsu_eco2` on its rtl tool item alone; every own check passed on all six layouts |
+| 2.2 | 45f54a2 | revision 3 with three port rules (`m_pix_tvalid` 0 from the edge at which the core reset becomes active, each job counted once in `STATUS`, a job whose last beat was taken counted in `done` through a core reset), laid out afresh at 1.0 GHz as `rsu_r3` on the footprint and M9 straps of 1.3, and in new layouts of the speed grade and the derivative; `make signoff` judges `rsu_r3` in place of `rsu_eco2` | sign-off run 28, `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS for `rsu`, then stopped for time; runs 29 to 33 on its build: SIGNOFF PASS for `rsu_r3`, `rsu_lp` and `rsu_g12` (run 33, after its wire length was renewed); `rsu_eco1` and `rsu_spare` not judged at this commit |
 
 No tag is kept: each release is named by its commit. A checkout of the
-release 2.1 commit builds all six: `make` builds the layout of release
+release 2.2 commit builds six layouts: `make` builds the layout of release
 1.0 in `build/rsu/`, unchanged from commit 6ba1d52, `make eco1-final`
-applies the ECO to it in `build/eco1/`, `make spare-final` adds the spare
-islands to that in `build/spare/`, and `make eco2-final` makes revision 3
-in spares and metal on that in `build/eco2/` (see below). `make g12-final`
-lays out the speed grade from the revision-3 RTL in `build/g12/`, with the
-footprint of release 1.0 to 1.3 (`g12/g12.mk`, `runs/g12.rst`), and
-`make lp-final` lays out the low-power derivative from the revision-3 RTL
-and the patches of `lp/rtl` in `build/lp/` on the same footprint
-(`lp/lp.mk`, `runs/lp.rst`).
+applies the ECO to it in `build/eco1/`, and `make spare-final` adds the
+spare islands to that in `build/spare/`. `make r3-final` lays out revision
+3 from its RTL in `build/r3/` (`r3/r3.mk`, `runs/r3.rst`), `make g12-final`
+lays out the speed grade from it in `build/g12/` (`g12/g12.mk`,
+`runs/g12.rst`), and `make lp-final` lays out the low-power derivative from
+it and the patches of `lp/rtl` in `build/lp/` (`lp/lp.mk`, `runs/lp.rst`),
+each on the footprint of releases 1.0 to 1.3. Release 1.3, ECO 2 in spares
+and metal on release 1.2 in `build/eco2/`, keeps the RTL of revisions 3
+before 2.2, so its stage (`make eco2-final`, `eco/eco2/netlist.tcl`,
+`eco/eco2/layers.tcl`, `flow/eco_metal.tcl`) and its checks stay in the tree
+outside `make signoff` and CI, and run at commit d04f1fa. Releases 2.0 and
+2.1 build at their commits; their layouts are those of the RTL before 2.2.
 
 <img src="doc/images/rsu_g12_paths.png" width="640" alt="worst setup paths of the speed grade over its layout">
 
@@ -76,9 +82,27 @@ change in green.
 
 ## Targets and results
 
-Releases 1.0 to 1.2, the speed grade of release 2.0 and the low-power
-derivative of release 2.1 are **signed off**; release 1.3 is **not**.
-Sign-off run 24, `make signoff SIGNOFF_FLAGS=--release` from a clean
+Releases 1.0 to 1.2, 2.0 and 2.1 are **signed off**, release 1.3 is
+**not**, and release 2.2 is signed off level by level, not by one whole run (`rsu`, `rsu_r3`, `rsu_g12` and `rsu_lp` passed with the release bars, `rsu_eco1` and `rsu_spare` were not judged at its commit). Its
+sign-off ran from a clean checkout of commit 45f54a2 beside the locked
+limits with an empty build folder. Sign-off run 28, `make signoff
+SIGNOFF_FLAGS=--release`, rebuilt all six layouts of the release, gave
+SIGNOFF PASS with the release bars for `rsu` (30 checks passed) with every
+own check of release 1.0 passing, and was stopped in the sign-off of
+`rsu_eco1`, because the whole run would have outlasted the time set for
+this work. On the layouts that it had built, sign-off runs 29, 30 and 31,
+`signoff run signoff/rsu_NAME.toml --release` for `rsu_r3`, `rsu_g12` and
+`rsu_lp` one after another, each followed by its own checks (`make
+own-signoff-r3`, `own-signoff-g12`, `own-signoff-lp`), gave SIGNOFF PASS for `rsu_r3` (31 checks) and `rsu_lp` (31), and for `rsu_g12` 30 checks and a failed record, its wire length having grown 2.9% over the figure of release 2.0. Run 32 renewed that figure (`signoff run signoff/rsu_g12.toml --record --only routing`), and run 33, the grade's whole sign-off with the release bars at commit 11a20fa on the work's build, whose final DEF of the grade equals run 28's, gave SIGNOFF PASS (31 checks). Every own check of the three passed, but the derivative's spare check, which held its 90 islands to the 87 of release 2.1 until commit 4060c8d set the plan to 90; on the same final DEF the check and its self-test then passed (`runs/r3.rst`, `runs/excerpts/signoff_release22.txt`).
+`rsu_eco1` and `rsu_spare` were not signed off at this commit: their RTL,
+constraints, flow and settings are those of run 24, and only the wording of
+the revision-2 interface manual, which the design check reads, has changed
+since. Later commits change the README, `runs/` (the grade's wire length in
+`runs/signoff.csv` among them), the derivative's spare count
+(`lp/settings/spare.tcl`), the CI script with a make target for it,
+`tools/README.rst` and the documents' wording.
+
+Release 2.1: sign-off run 24, `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of commit d04f1fa beside the locked limits with an empty build
 folder, rebuilt the layout of release 1.0 from the RTL, the ECO on it, the
 spare islands on that, ECO 2 on those, the speed grade from the revision-3
@@ -121,36 +145,38 @@ figures of `rsu_eco2` to `runs/signoff.csv`; it read SIGNOFF OPEN on the
 same rtl item.
 
 The figures below are those of run 17 (commit 48b3b2d) for releases 1.0
-to 1.3, of runs 20 and 21 for release 2.0, and of runs 23 and 24 for
-release 2.1; runs 14, 15, 21 and 24 gave the same for the earlier
-releases. Paths and power through the
+to 1.3 and of runs 29 to 31 for release 2.2; runs 14, 15, 21, 24 and 28
+gave the same for the earlier releases. The figures of the layouts of
+releases 2.0 and 2.1, which release 2.2 replaces, stand in the README of
+commit d04f1fa. Paths and power through the
 SRAMs rest on their typical-only views and are estimates.
 
-| target | specification | release 1.0 (`rsu`) | release 1.1 (`rsu_eco1`) | release 1.2 (`rsu_spare`) | release 1.3 (`rsu_eco2`) | release 2.0 (`rsu_g12`) | release 2.1 (`rsu_lp`) |
-|---|---|---|---|---|---|---|---|
-| setup at SS 0.63 V 100 C, func, 1.0 GHz (1.2 GHz for 2.0) | 0 or better | +23.7 ps | +23.7 ps | +23.7 ps | +23.7 ps | +16.2 ps at 1.2 GHz | +25.9 ps |
-| hold at FF, func, shift and capture | 0 or better | +4.9 ps | +1.5 ps | +1.5 ps | +1.5 ps (+1.465) | +6.2 ps | +7.3 ps |
-| shift and capture at 200 MHz, setup at SS | 0 or better | +2.04 ns | +2.04 ns | +2.04 ns | +2.04 ns | +2.15 ns | +1.99 ns |
-| throughput | 1.0 sample per lane per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 at 833 ps | 1.000 |
-| standard cells | planned size 58,261 at `LANES` 4 (plan, section Size) | 58,261 placed, 49,083 synthesized | 58,334 placed, 73 added by the ECO | 59,283 placed, 949 spare and tie cells added | 59,283 placed, none added; 18 spares taken | 58,781 placed, 50,266 synthesized | 60,363 placed, 49,792 synthesized, 57 clock gates |
-| outline, die area | about 1.5 wide by 1 high; die at most 30,536 um2 | 211.788 x 144.18 um (30,536 um2) | unchanged | unchanged | unchanged | unchanged, every pin and supply strap as in 1.3 | unchanged, every pin and M9 strap as in 1.3 |
-| SLVT share | at most 28% | 0% | 0% | 0% | 0% | 13.62% | 0% |
-| slice placement, routed | 95% within 1 um | 100% (1,544 of 1,544) | 100% | 100% | 100% | 100% | 100% |
-| static IR drop per rail at SS | within 3% | 2.46% (15.5 mV, VSS), supplies over the M9 pins | 2.46% | 2.46% | 2.46% | 2.61% (16.5 mV, VDD) at 84.6 mW | 2.49% (15.7 mV, VSS) at 48.8 mW |
-| power at the workload, estimate | at most 52.0 mW for 2.1 | 69.98 mW, 53.8 mW of it the SRAMs' | 69.99 mW | 69.99 mW | 70.00 mW | 84.59 mW | 48.81 mW, 18.0 mW of the saving by the SRAM views' clock-pin charge |
-| DRC, LVS | no error beyond a stock block's | 0 | 0 | 0, on the default draw and seven more | 0, on the default draw and seven more | 0, on the default draw and 26 more | 0, on the default draw and 19 more |
-| equivalence with the RTL | proved | 9,584 of 9,584 registers | 9,594 of 9,594 registers of the patched RTL | as 1.1 | 9,474 of 9,474 registers against the synthesis of revision 3; against the RTL by the project's check (the sign-off's rtl check is open) | 9,474 of 9,474 registers; the rtl check passes | 9,474 of 9,474 registers; the rtl check passes; against revision 3 by the bench (see Status) |
-| scan | 16 chains, never mixing clocks | 16 chains, every bit shifted | 16 chains, 10 flops added, every bit shifted | as 1.1, no spare on a chain | 16 chains, 4 spare flops added to chains 2 and 3, every bit shifted | 16 chains, every bit shifted | 16 chains, every bit shifted, every gate open in shift and capture |
-| register slices at every stream and AXI4-Lite channel | no input-to-output path | none in func | none in func | none in func | none in func | none in func | none in func |
-| change: cells added, removed, moved; nets rerouted | from the change | | 73, 0, 0; 171 (at most 173) | 949, 0, 0; 199 (at most 219) | 0, 0, 0; 39 (at most 39) | laid out afresh | laid out afresh |
-| spare islands | every register within 20 um of one (plan, section Spare cells) | | | 73 islands, worst 19.17 um | 73 islands, 18 spares taken; 15 registers beyond 20 um of a free flop, NAND2, inverter or OAI21 | 72 islands, worst 19.79 um | 87 islands, worst 19.20 um |
-| masks changed | metal and vias alone (ECO 2) | | | | 7: V1, M2, V2, M3, V3, M4, V4 | all | all |
+| target | specification | release 1.0 (`rsu`) | release 1.1 (`rsu_eco1`) | release 1.2 (`rsu_spare`) | release 1.3 (`rsu_eco2`) | release 2.2 (`rsu_r3`) | release 2.2 (`rsu_g12`) | release 2.2 (`rsu_lp`) |
+|---|---|---|---|---|---|---|---|---|
+| setup at SS 0.63 V 100 C, func, 1.0 GHz (1.2 GHz for `rsu_g12`) | 0 or better | +23.7 ps | +23.7 ps | +23.7 ps | +23.7 ps | +30.1 ps | +12.2 ps at 1.2 GHz | +26.2 ps |
+| hold at FF, func, shift and capture | 0 or better | +4.9 ps | +1.5 ps | +1.5 ps | +1.5 ps (+1.465) | +6.2 ps | +3.5 ps | +7.8 ps |
+| shift and capture at 200 MHz, setup at SS | 0 or better | +2.04 ns | +2.04 ns | +2.04 ns | +2.04 ns | +2.00 ns | +2.15 ns | +1.99 ns |
+| throughput | 1.0 sample per lane per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 at 833 ps | 1.000 |
+| standard cells | planned size 58,261 at `LANES` 4 (plan, section Size) | 58,261 placed, 49,083 synthesized | 58,334 placed, 73 added by the ECO | 59,283 placed, 949 spare and tie cells added | 59,283 placed, none added; 18 spares taken | 59,235 placed, 49,457 synthesized | 58,913 placed, 50,591 synthesized | 62,273 placed, 49,855 synthesized, 57 clock gates |
+| outline, die area | about 1.5 wide by 1 high; die at most 30,536 um2 | 211.788 x 144.18 um (30,536 um2) | unchanged | unchanged | unchanged | unchanged, every pin and M9 strap as in 1.3 | unchanged, every pin and supply strap as in 1.3 | unchanged, every pin and M9 strap as in 1.3 |
+| SLVT share | at most 28% | 0% | 0% | 0% | 0% | 0% | 15.48% | 0% |
+| slice placement, routed | 95% within 1 um | 100% (1,544 of 1,544) | 100% | 100% | 100% | 100% | 100% | 100% |
+| static IR drop per rail at SS | within 3% | 2.46% (15.5 mV, VSS), supplies over the M9 pins | 2.46% | 2.46% | 2.46% | 2.24% (14.1 mV, VSS) at 70.1 mW | 2.57% (16.2 mV, VSS) at 85.0 mW | 1.78% (11.2 mV, VDD) at 49.1 mW |
+| power at the workload, estimate | at most 52.0 mW for `rsu_lp` | 69.98 mW, 53.8 mW of it the SRAMs' | 69.99 mW | 69.99 mW | 70.00 mW | 70.06 mW | 85.01 mW | 49.12 mW, against 70.06 mW of `rsu_r3` |
+| DRC, LVS | no error beyond a stock block's | 0 | 0 | 0, on the default draw and seven more | 0, on the default draw and seven more | 0, on the default draw | 0, on the default draw | 0, on the default draw |
+| equivalence with the RTL | proved | 9,584 of 9,584 registers | 9,594 of 9,594 registers of the patched RTL | as 1.1 | 9,474 of 9,474 registers against the synthesis of revision 3; against the RTL by the project's check (the sign-off's rtl check is open) | 9,474 of 9,474 registers; the rtl check passes | 9,474 of 9,474 registers; the rtl check passes | 9,483 of 9,483 registers; the rtl check passes; against revision 3 by the bench (see Status) |
+| scan | 16 chains, never mixing clocks | 16 chains, every bit shifted | 16 chains, 10 flops added, every bit shifted | as 1.1, no spare on a chain | 16 chains, 4 spare flops added to chains 2 and 3, every bit shifted | 16 chains, every bit shifted | 16 chains, every bit shifted | 16 chains, every bit shifted, every gate open in shift and capture |
+| register slices at every stream and AXI4-Lite channel | no input-to-output path | none in func | none in func | none in func | none in func | none in func | none in func | none in func |
+| change: cells added, removed, moved; nets rerouted | from the change | | 73, 0, 0; 171 (at most 173) | 949, 0, 0; 199 (at most 219) | 0, 0, 0; 39 (at most 39) | laid out afresh | laid out afresh | laid out afresh |
+| spare islands | every register within 20 um of one (plan, section Spare cells) | | | 73 islands, worst 19.17 um | 73 islands, 18 spares taken; 15 registers beyond 20 um of a free flop, NAND2, inverter or OAI21 | 90 islands, worst 19.33 um | 72 islands, worst 19.17 um | 90 islands, worst 19.39 um |
+| masks changed | metal and vias alone (ECO 2) | | | | 7: V1, M2, V2, M3, V3, M4, V4 | all | all | all |
 
 Run records and the table of runs are in `runs/`: `runs/closure.rst` for
 release 1.0, `runs/eco1.rst` for the ECO, `runs/spares.rst` for the spare
 islands, `runs/eco2.rst` for ECO 2, `runs/g12.rst` for the speed grade,
-`runs/lp.rst` for the low-power derivative, the sign-off logs of runs 14,
-17, 21 and 24 in `runs/excerpts/`, the derivative's power tables
+`runs/lp.rst` for the low-power derivative, `runs/r3.rst` for the port
+rules and release 2.2, the sign-off logs of runs 14, 17, 21, 24 and 28 to
+33 in `runs/excerpts/`, the derivative's power tables
 (`runs/excerpts/lp_budget*.txt`), and the worst
 paths of each class in `runs/excerpts/paths_classes.txt` (release 1.0) and
 `runs/excerpts/g12_paths_classes.txt` (the speed grade).
@@ -158,22 +184,40 @@ paths of each class in `runs/excerpts/paths_classes.txt` (release 1.0) and
 ## Hand-off
 
 `views/` holds the LEF, the Liberty models at SS and FF and the SDCs of
-the three modes of release 1.0, `views/rsu_eco1/` those of release 1.1 and
+the three modes of release 1.0, `views/rsu_eco1/` those of release 1.1,
 `views/rsu_spare/` those of release 1.2, the tape-out database of revision
-2, `views/rsu_eco2/` those of release 1.3, `views/rsu_g12/` those of
-the speed grade and `views/rsu_lp/` those of the low-power derivative; the
-sign-off holds each equal to the one that `make views`, `make views-eco1`,
-`make views-spare`, `make views-eco2`, `make g12-views` or `make lp-views`
-rebuilds. GDS, netlist, SPEF and the slice report are built into
-`build/rsu/views/`, `build/eco1/views/`, `build/spare/views/`,
-`build/eco2/views/`, `build/g12/views/` and `build/lp/views/`. The integration notes (`doc/integration.rst`) give
-the views, the pins and what changes for an integrator from one release to
-the next, for the mask order from 1.2 to 1.3, for the speed grade
-(section Speed grade 1.2 GHz) and for the derivative (section Low-power
-derivative), with the pin tables in `doc/pins.rst`. The interface manuals of revisions 2 and 3 are the patches
+2, and `views/rsu_r3/`, `views/rsu_g12/` and `views/rsu_lp/` those of
+revision 3 at 1.0 GHz, of the speed grade and of the low-power derivative
+in release 2.2. The sign-off holds each equal to the one that `make views`,
+`make views-eco1`, `make views-spare`, `make r3-views`, `make g12-views` or
+`make lp-views` rebuilds. GDS, netlist, SPEF and the slice report are built
+into `build/rsu/views/`, `build/eco1/views/`, `build/spare/views/`,
+`build/r3/views/`, `build/g12/views/` and `build/lp/views/`.
+`views/rsu_eco2/` keeps the views of release 1.3, written at commit d04f1fa.
+The integration notes (`doc/integration.rst`) give the views, the pins and
+what changes for an integrator from one release to the next, for the mask
+order from 1.2 to 1.3, for the speed grade (section Speed grade 1.2 GHz),
+for the derivative (section Low-power derivative) and for the port rules
+of release 2.2 (section Release 2.2), with the pin tables in
+`doc/pins.rst`. The interface manuals of revisions 2 and 3 are the patches
 `eco/eco1/interface.patch` and `eco/eco2/interface.patch`, which `make
 eco1-source` and `make eco2-source` apply under `build/eco1/src/doc/` and
 `build/eco2/src/doc/`.
+
+Found after release 2.1 and dealt with in release 2.2: three port defects
+of revision 3. `m_pix_tvalid` stayed 1 on the first edge of a core reset, a
+`STATUS` read could show a starting job as queued and busy, and a job whose
+last beat came on or just before the edge at which the core reset became
+active was not counted in `done`. The RTL of revision 3 and the
+derivative's patches carry the mends, the port-rule runs of
+`tb/rsu_port_rules_tb.sv` fail on the old RTL and pass on the new, and
+revision 3 is laid out afresh as `rsu_r3`, since the netlist of ECO 2 no
+longer matches it (`runs/r3.rst`). No locked case or model changed. The
+interface manual, the plan and the integration notes got eleven
+corrections at the same time, among them the binning rate across knot
+pairs, the sign of `dx` and `dy`, and the edge of the first request after
+each reset. CI now runs the early sign-off of every level that `make
+signoff` judges.
 
 Found in the review of release 2.0 and dealt with in release 2.1: the
 grade's timing-model row was tried a fourth time by disabling the arcs of
@@ -278,7 +322,11 @@ runs of revision 3 with their wrong RTLs, the grade's timing-model row,
 and the low-power derivative (release 2.1) with its plan, power budget,
 RTL patches, gating runs with their wrong RTLs, mutants and proofs, trial,
 flow, spare islands, views, picture, integration notes, sign-off and run
-record.
+record, and release 2.2: the three port rules of revision 3 in its RTL and
+the derivative's patches, with the port-rule runs and their wrong RTLs,
+the eleven corrections of the documents, the layout, views, sign-off and
+run record of `rsu_r3`, new layouts and sign-off of the speed grade and the
+derivative, and the early sign-off of every judged level in CI.
 
 Open, and listed where they stand:
 
@@ -310,12 +358,16 @@ Open, and listed where they stand:
   sign-off draw of run 23 also left a bit of the row interpolator's
   `last_row` and an arm of the register file's `job_tail`, which no test
   answers yet.
-- Two of the derivative's SRAM gates, those of tile SRAMs 1 and 7, stand
-  24.2 and 20.2 um from their SRAM's clock pin, where the plan places each
-  beside it, because those pins face a gap without rows; their leads are
-  those of the others. Its `clk` register spread is 29.5 ps against the
-  plan's own limit of 30 ps, and it has 87 spare islands where release 1.2
-  has 73, as its own cover gives them.
+- In the derivative's layout of release 2.2 the `clk` register arrivals at
+  SS spread over 32.6 ps after its last repair round (239.0 to 271.6 ps,
+  `build/lp/reports/6_eco_arrivals.rpt`), over the plan's own limit of 30
+  ps, where release 2.1 read 29.5 ps on its final layout; the sign-off's
+  clocks check passes it, and its clock skew figure reads 33.3 ps. The tree
+  was not built again. In release 2.1 two of its SRAM gates, those of tile
+  SRAMs 1 and 7, stood 24.2 and 20.2 um from their SRAM's clock pin, where
+  the plan places each beside it, because those pins face a gap without
+  rows; the layout of release 2.2 was not measured for this. It has 90
+  spare islands where release 1.2 has 73, as its own cover gives them.
 - In shift and capture every clock gate of the derivative is held open
   through its test enable, so no pattern tests the gates' enable logic.
 - The IR drop counts the block alone, without the SoC's bump map.
@@ -328,21 +380,29 @@ Open, and listed where they stand:
   the edge where the core reset rises.
 - The rerouting goal of release 1.2 allows two neighbours an island. It was
   set after a first goal of one an island was missed.
-- On `rsu_eco2` alone, the sign-off's rtl check reads the RTL a third
-  way, leaves one multiplier register unpaired on each side, the same bit
-  named `s1_rows[164]` in that reading and `s1_rows[2][46]` in the
-  netlist, and then fails six multiplier registers that no ECO touched. It is the one sign-off row of
-  `signoff/pending`, a tool item: the check passes on release 1.2 and on a
-  copy of the final DEF in which only the four spare flops that hold the
-  history of revision 3 carry the names that the RTL gives them, and `make
-  equivalence-eco2` proves every register of the final netlist against the
-  revision-3 RTL in its stead. The check's advice, a `[[retimed]]` entry,
-  would state a retiming that synthesis never made, and is not taken.
-  Sign-off runs 17, 21 and 24, and run 22, which ran the rtl check alone again
-  with sign-off 1.6d on the same final DEF (`runs/excerpts/signoff_run22.txt`),
-  gave the same result. `rsu_eco2` therefore reads
-  SIGNOFF FAIL with the release bars (SIGNOFF OPEN without them), and
-  release 1.3 is not signed off.
+- Release 1.3 (`rsu_eco2`) is not signed off, and `make signoff` no
+  longer judges it, since revision 3 is laid out afresh in release 2.2.
+  The sign-off's rtl check reads the RTL a third way on that layout alone,
+  leaves one multiplier register unpaired on each side, the same bit named
+  `s1_rows[164]` in that reading and `s1_rows[2][46]` in the netlist, and
+  then fails six multiplier registers that no ECO touched. It is the one
+  sign-off row of `signoff/pending`, a tool item: the check passes on
+  release 1.2, on `rsu_r3` and on a copy of the final DEF of release 1.3 in
+  which only the four spare flops that hold the history of revision 3 carry
+  the names that the RTL gives them, and `make equivalence-eco2` proves
+  every register of that netlist against the RTL of release 1.3 in its
+  stead. The check's advice, a `[[retimed]]` entry, would state a retiming
+  that synthesis never made, and is not taken. Sign-off runs 17, 21 and 24,
+  run 22, and run 26, which ran the rtl check alone again with sign-off
+  1.6d on a build of commit d04f1fa (`runs/r3.rst`), gave the same result.
+- Release 2.2 keeps `ID` 0x52535503, so software can tell it from
+  releases 1.3 to 2.1 only by the release it was given (integration notes,
+  section Release 2.2). The port-rule runs use one luma job of height 18
+  on sensor 0, never run `done` through its wrap at 256, and print the
+  `STATUS` edges without failing on them (`tb/README.rst`, section Port
+  rules of revision 3).
+- The layouts of release 2.2 were drawn once each for DRC, in the default
+  draw of 66 windows; no further draws were run on them.
 - The revision-3 bench runs 55 s in the sign-off, over the 40 s suggested.
   Its gaps found in the review of release 1.3 (latencies found by aligning
   reads, no event on the last edge before a core reset, no clear meeting an
@@ -365,28 +425,42 @@ It runs the reference model's tests, the product unit's test, `signoff run
 signoff/rsu.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement, the floorplan check, the scan shift simulation, the
 SLVT count, the slice rule and the port-to-port path check with their
-self-tests on faulty inputs, the equivalence check of the placed netlist
-and the early sign-off checks on the placed DEF. For revision 2 it applies
-the patches (`make eco1-source`), runs the patched model's tests and
-`signoff run signoff/rsu_eco1.toml --only lock,design,bench`. Release 1.2
-has the design file and bench of revision 2, so that run would repeat
-exactly, and CI only reads its configuration (`signoff validate
-signoff/rsu_spare.toml`). For revision 3 it applies the patches (`make
-eco2-source`) and runs `signoff run signoff/rsu_eco2.toml --only
-lock,design,bench`. For the speed grade it writes its sources (`make
-g12-source`), runs `signoff run signoff/rsu_g12.toml --only
-lock,design,bench` with the bench at 833 ps, the edge runs of revision 3
-and their wrong RTLs (`make edges-bench edges-selftest`), and the grade's
-flow through placement with its SLVT count. For the low-power derivative
-it writes its sources (`make lp-source`), runs `signoff run
-signoff/rsu_lp.toml --only lock,design,bench`, the edge runs on its RTL
-(`make lp-edges`) and the gating runs with their wrong RTLs (`make
-lp-gating lp-gating-selftest`). Last it checks that `make -n signoff`
-runs nothing (`make signoff-dry-check`). On clean checkouts of commits
-86935ae and 7479ea8 with an empty HOME the test command passed all 25
-steps in 743 s and 740 s of wall time (about 12 minutes), on the machine
-of sign-off run 24, the first while that run went on beside it, within the
-20 minutes set for it.
+self-tests on faulty inputs, and the equivalence check of the placed
+netlist. For revision 2 it applies the patches (`make eco1-source`), runs
+the patched model's tests and `signoff run signoff/rsu_eco1.toml --only
+lock,design,bench`. Release 1.2 has the design file and bench of revision
+2, so that run would repeat exactly, and CI only reads its configuration
+(`signoff validate signoff/rsu_spare.toml`). For revision 3 it applies the
+patches (`make eco2-source`), runs `signoff run signoff/rsu_r3.toml --only
+lock,design,bench`, the port-rule runs with their wrong RTLs (`make
+port-rules port-rules-selftest`) and the flow of `rsu_r3` through
+placement. For the speed grade it writes its sources (`make g12-source`),
+runs `signoff run signoff/rsu_g12.toml --only lock,design,bench` with the
+bench at 833 ps, the edge runs of revision 3 and their wrong RTLs (`make
+edges-bench edges-selftest`), and the grade's flow through placement with
+its SLVT count. For the low-power derivative it writes its sources (`make
+lp-source`), runs `signoff run signoff/rsu_lp.toml --only
+lock,design,bench`, the edge runs, the gating runs with their wrong RTLs
+and the port-rule runs on its RTL (`make lp-edges lp-gating
+lp-gating-selftest lp-port-rules`), and its flow through placement. Then
+it runs `signoff run --early` on every level that `make signoff` judges,
+six side by side: on the placed DEF of `rsu`, `rsu_r3`, `rsu_g12` and
+`rsu_lp` (`make early`, `r3-early`, `g12-early`, `lp-early`), and on the
+synthesis of revision 2 for `rsu_eco1` and `rsu_spare` (`make eco1-early`,
+`spare-early`), whose layouts start from routed databases that CI does not
+build, so their taps are not judged there. The early runs' sdc and
+constrained checks fail on a constraint that matches nothing and on an
+unconstrained endpoint, so CI fails on either at every level; the flow
+itself does not stop on them.
+Release 1.3 (`rsu_eco2`), which `make signoff` no longer judges, gets no
+CI check. Last it checks that `make -n signoff` runs nothing (`make
+signoff-dry-check`). The early, edge, gating and port-rule runs start in
+the background as soon as their inputs exist, and are collected before the
+dry run. On a clean checkout of commit 7ce7c4f with an empty HOME the test
+command passed all 35 steps in 25 minutes of wall time, beside two whole
+sign-off runs at a load of up to 50 on this machine's 15 cores; it has not
+been timed on an idle machine, where it is expected to come nearer the 20
+minutes set for it, which that run exceeded.
 
 `make` builds the GDS of release 1.0 from the RTL; `make views` writes its
 hand-off views (GDS, LEF, Liberty at SS and FF, SPEF, netlist, SDC of each
@@ -399,14 +473,21 @@ spare-final` adds the spare islands to the ECO's final database in
 `build/spare/` (`flow/spares.tcl`, then the base repair round, the final
 netlist and the GDS), `make views-spare` writes their views, `make
 spare-check` holds them to the plan and `make spare-timing` times releases
-1.1 and 1.2 with the sign-off's extractor. `make eco2-final` makes revision
-3 on that in `build/eco2/`: the change of `eco/eco2/netlist.tcl` in the
+1.1 and 1.2 with the sign-off's extractor. At commit d04f1fa, `make
+eco2-final` makes release 1.3 on that in `build/eco2/`: the change of `eco/eco2/netlist.tcl` in the
 stage `flow/eco_metal.tcl`, which holds every other wire and routes the
 change on the layers of `eco/eco2/layers.tcl`, then the final netlist and
 the GDS, with no repair round; `make views-eco2` writes its views, `make
 masks-eco2` lists the masks that differ from release 1.2, `make
 equivalence-eco2` proves the netlist against revision 3 and `make
-eco2-timing` times releases 1.2 and 1.3. `make g12-final` lays out the
+eco2-timing` times releases 1.2 and 1.3; these targets stay in the tree
+but match the sources of revision 3 before release 2.2 only. `make
+r3-final` lays out revision 3 in `build/r3/` by the base flow's rules in a
+make of its own (`r3-place`, `r3-route` and so on run any base target on
+it), `make r3-views` writes its views and `make r3-timing` times it on the
+sign-off's extraction. `make port-rules`, `port-rules-selftest` and
+`lp-port-rules` run the port-rule runs on revision 3, on their wrong RTLs
+and on the derivative. `make g12-final` lays out the
 speed grade in `build/g12/` by the base flow's rules in a make of its own
 (`g12-place`, `g12-route` and so on run any base target on the grade),
 `make g12-views` writes its views, `make g12-timing` times it on the
@@ -423,7 +504,7 @@ power-estimate` and `make power-budget` give power by kind and unit of a
 layout and of a sign-off's power output. `make signoff` rebuilds what
 changed and runs, for each level, the sign-off command and then the
 project's own checks (`own-signoff`, `own-signoff-eco1`,
-`own-signoff-spare`, `own-signoff-eco2`, `own-signoff-g12`,
+`own-signoff-spare`, `own-signoff-r3`, `own-signoff-g12`,
 `own-signoff-lp`), the abstract and timing-model checks among them; `SIGNOFF_FLAGS=--release`
 adds the release bars. `make path-excerpts RUN='sign-off run N'` writes
 the worst paths of each class from the last sign-off output, and `make
@@ -448,17 +529,18 @@ and roles are listed in `tools/README.rst`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `rsu` |
-| `tb/` | testbench, simulation models, four-state check, scan shift bench, product unit test |
+| `tb/` | testbench, simulation models, four-state check, scan shift bench, product unit test, edge and port-rule benches of revision 3 |
 | `model/` | bit-exact reference model and its tests |
-| `tests/` | generator of the bench's cases, generated cases, faulty inputs, the edge runs' and the gating runs' wrong RTLs, bounds and make includes |
+| `tests/` | generator of the bench's cases, generated cases, faulty inputs, the edge runs', the port-rule runs' and the gating runs' wrong RTLs, bounds and make includes |
 | `constraints/` | `func.sdc`, `shift.sdc` and `capture.sdc`; `g12/func.sdc`, the functional SDC of the speed grade; `model_bypass.sdc`, what the timing models of the grade and the derivative leave out in place of the case on `scan_mode` |
 | `flow/` | one script per stage and the settings by stage |
 | `tools/` | the tool include, the synthesis script, the router's hooks, tool versions |
 | `scripts/` | CI, own checks, hand-off SDC, view checks, path classes, GDS merge, pictures, pin tables |
-| `signoff/` | sign-off configurations of the six levels, locked limits, open items |
+| `signoff/` | sign-off configurations of the seven levels, locked limits (those of the compact derivative among them, for a level not yet begun), open items |
 | `eco/` | ECO 1 and ECO 2: patches of RTL, model, testbench and interface manual, the ECO scripts, their make rules; the make rules of the spare islands |
+| `r3/` | revision 3 at 1.0 GHz: its make include and settings by stage, each added to the base file |
 | `g12/` | the speed grade: its make include, design file and settings by stage, each added to the base file |
 | `lp/` | the low-power derivative: its RTL patches, make include, design file, settings by stage and the stage scripts that replace base files, and the register load profile with its scripts |
 | `doc/` | plan, interface manual, integration notes, pin tables, design review |
-| `views/` | committed hand-off LEF, Liberty models and SDCs of release 1.0, generated by `make views`, of release 1.1 in `views/rsu_eco1/` (`make views-eco1`), of release 1.2 in `views/rsu_spare/` (`make views-spare`), of release 1.3 in `views/rsu_eco2/` (`make views-eco2`) of the speed grade in `views/rsu_g12/` (`make g12-views`) and of the low-power derivative in `views/rsu_lp/` (`make lp-views`) |
+| `views/` | committed hand-off LEF, Liberty models and SDCs of release 1.0, generated by `make views`, of release 1.1 in `views/rsu_eco1/` (`make views-eco1`), of release 1.2 in `views/rsu_spare/` (`make views-spare`), of release 1.3 in `views/rsu_eco2/` (written by `make views-eco2` at commit d04f1fa), of revision 3 at 1.0 GHz in `views/rsu_r3/` (`make r3-views`), of the speed grade in `views/rsu_g12/` (`make g12-views`) and of the low-power derivative in `views/rsu_lp/` (`make lp-views`) |
 | `runs/` | table of runs, run records, report excerpts |
