@@ -442,9 +442,9 @@ its SLVT count. For the low-power derivative it writes its sources (`make
 lp-source`), runs `signoff run signoff/rsu_lp.toml --only
 lock,design,bench`, the edge runs, the gating runs with their wrong RTLs
 and the port-rule runs on its RTL (`make lp-edges lp-gating
-lp-gating-selftest lp-port-rules`), and its flow through placement. Then
-it runs `signoff run --early` on every level that `make signoff` judges,
-six side by side: on the placed DEF of `rsu`, `rsu_r3`, `rsu_g12` and
+lp-gating-selftest lp-port-rules`), and its flow through placement. It
+runs `signoff run --early` on every level that `make signoff` judges, each
+once the level is placed or synthesized: on the placed DEF of `rsu`, `rsu_r3`, `rsu_g12` and
 `rsu_lp` (`make early`, `r3-early`, `g12-early`, `lp-early`), and on the
 synthesis of revision 2 for `rsu_eco1` and `rsu_spare` (`make eco1-early`,
 `spare-early`), whose layouts start from routed databases that CI does not
