@@ -456,11 +456,10 @@ Release 1.3 (`rsu_eco2`), which `make signoff` no longer judges, gets no
 CI check. Last it checks that `make -n signoff` runs nothing (`make
 signoff-dry-check`). The early, edge, gating and port-rule runs start in
 the background as soon as their inputs exist, and are collected before the
-dry run. On a clean checkout of commit 7ce7c4f with an empty HOME the test
-command passed all 35 steps in 25 minutes of wall time, beside two whole
-sign-off runs at a load of up to 50 on this machine's 15 cores; it has not
-been timed on an idle machine, where it is expected to come nearer the 20
-minutes set for it, which that run exceeded.
+dry run. On a clean checkout of commit 69825fc with an empty HOME, on an
+idle machine, the test command passed all 35 steps in 19 min 57 s of wall
+time, at the 20 minutes set for it; on commit 7ce7c4f beside two whole
+sign-off runs at a load of up to 50 it took 25 minutes.
 
 `make` builds the GDS of release 1.0 from the RTL; `make views` writes its
 hand-off views (GDS, LEF, Liberty at SS and FF, SPEF, netlist, SDC of each
